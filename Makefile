@@ -5,7 +5,33 @@ include tools/tools.mk
 
 SHELL        := /bin/bash
 .SHELLFLAGS  := -o pipefail -c
+
+# ---- build setting -------------------------------------------------------------
+# PATHS selects the paths per partition. The default build is release 1.0 at
+# one path; PATHS=2 builds the dual-path derivative into a folder of its own,
+# with its own sign-off levels and floorplan settings.
+PATHS        ?= 1
+ifeq ($(PATHS),1)
 BUILD        := build
+LEVEL_SUFFIX :=
+PACKAGE      := rtl/common/londrina_pkg.sv
+PG_WIDTH     := 984.0
+PG_PAIR      := trajectory coefficient
+PG_ECO       := 0
+TOP_ROWS     := 73
+else ifeq ($(PATHS),2)
+BUILD        := build/dual
+LEVEL_SUFFIX := _dual
+PACKAGE      := rtl/dual/londrina_pkg.sv
+PG_WIDTH     := 1244.16
+PG_PAIR      := coefficient trajectory
+PG_ECO       := 1
+TOP_ROWS     := 59
+else
+$(error PATHS=$(PATHS): the channel is built with 1 or 2 paths per partition)
+endif
+PG_LEVEL     := pathgroup$(LEVEL_SUFFIX)
+TOP_LEVEL    := londrina$(LEVEL_SUFFIX)
 
 # ---- kit views ---------------------------------------------------------------
 export PLATFORM_DIR    := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -25,9 +51,11 @@ export SIGNOFF_SDC_DIR := /opt/signoff
 
 # ---- partition pathgroup -----------------------------------------------------
 PG            := $(BUILD)/pathgroup
-PG_RTL        ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/pathgroup/*.sv))
+PG_RTL        ?= $(patsubst rtl/common/londrina_pkg.sv,$(PACKAGE),$(sort $(wildcard rtl/common/*.sv))) \
+                 $(sort $(wildcard rtl/pathgroup/*.sv))
 PG_SDC        ?= constraints/pathgroup_func.sdc
-PG_ENV        := DESIGN=pathgroup RESULTS_DIR=$(PG) SDC_FILE=$(PG_SDC)
+PG_ENV        := DESIGN=pathgroup RESULTS_DIR=$(PG) SDC_FILE=$(PG_SDC) PARTITION_WIDTH=$(PG_WIDTH) \
+                 LOWER_PAIR="$(PG_PAIR)"
 FLOW_SETTINGS := flow/common/settings.tcl
 STAGE_COMMON  := $(FLOW_SETTINGS) tools/tools.mk $(PG_SDC)
 
@@ -55,7 +83,7 @@ $(PG)/synth.v: $(PG)/synth.md5
 	$(call run_stage,synth,RTL_SOURCES="$(PG_RTL)" $(SYNTH_RUN))
 
 $(PG)/1_floorplan.md5: $(PG)/synth.v FORCE
-	$(call stamp,$< $(STAGE_COMMON) flow/pathgroup/floorplan.tcl,$(MACRO_LEFS))
+	$(call stamp,$< $(STAGE_COMMON) flow/pathgroup/floorplan.tcl,$(MACRO_LEFS) width $(PG_WIDTH) pair $(PG_PAIR))
 
 $(PG)/1_floorplan.odb: $(PG)/1_floorplan.md5
 	$(call run_stage,1_floorplan,$(LAYOUT_RUN) flow/pathgroup/floorplan.tcl)
@@ -110,7 +138,7 @@ equivalence-pathgroup: $(PG)/5_place.odb
 	    --work $(PG)/equivalence --clock clk --scan-outputs scan_out --hold scan_en=0 $(PG_RTL)
 
 early-pathgroup: $(PG)/5_place.odb
-	signoff run signoff/pathgroup.toml --early $(PG)/5_place.def
+	signoff run signoff/$(PG_LEVEL).toml --early $(PG)/5_place.def
 
 ci-pathgroup: check-floorplan-pathgroup equivalence-pathgroup early-pathgroup
 
@@ -146,7 +174,7 @@ test-model:
 	python3 -m pytest -q tests/model
 
 signoff-function:
-	signoff run signoff/londrina.toml --only lock,design,bench,coverage,mutants \
+	signoff run signoff/$(TOP_LEVEL).toml --only lock,design,bench,coverage,mutants \
 	    -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function
 
 # The top is placed against the partition's early abstract from its grid

@@ -28,7 +28,7 @@ scan-shift:
 # The RTL with the macro's behavioral model in place of its black box, the
 # kit's functional SRAM models and the clock gate's cell model.
 RESET_SIM      := $(BUILD)/reset_sim
-RESET_RTL      := rtl/common/londrina_pkg.sv \
+RESET_RTL      := $(PACKAGE) \
                   $(filter-out rtl/common/londrina_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
                   $(sort $(wildcard rtl/pathgroup/*.sv)) \
                   $(filter-out rtl/top/dacser.sv,$(sort $(wildcard rtl/top/*.sv)))

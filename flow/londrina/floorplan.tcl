@@ -74,9 +74,9 @@ set row_height [expr {[$site getHeight] / double($dbu)}]
 #   free    = W * h_input + (W - 400 - 2 * 15) * 315 = W * h_input + 174,510 um2
 #   h_input = (2 * C - 174,510) / W
 #
-# The top synthesized against the partition's final views and routed on the
-# 793.80 um partition (run top-signoff-5) measured C = 223,440 um2 after
-# scan, tree and repair:
+# The build passes the input region's rows. At one path, the top synthesized
+# against the partition's final views and routed on the 793.80 um partition
+# (run top-signoff-5) measured C = 223,440 um2 after scan, tree and repair:
 #
 #   h_input = (446,880 - 174,510) / 984 = 276.8 um, so 73 rows (275.94 um)
 #
@@ -85,11 +85,11 @@ set row_height [expr {[$site getHeight] / double($dbu)}]
 # first channel, where no row fits, and brings the region to 279.06 um.
 #
 # The DAC row holds only path_sum and dac_if, so the input region carries
-# nearly all of C, at about 75% density.
+# nearly all of C. At one path it is at 79% density (run release-1.0).
 set channel    15.0
 set halo       15.0
 set dac_row    315.0
-set input_rows 73
+set input_rows $::env(INPUT_ROWS)
 
 set die_width  [expr {ceil($pg_width / $site_width - 1e-6) * $site_width}]
 set stack      [expr {5 * $channel + 4 * $pg_height + $dac_row}]

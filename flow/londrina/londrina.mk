@@ -7,7 +7,7 @@
 TOP            := $(BUILD)/londrina
 TOP_FLOW       := flow/londrina
 TOP_SDC        ?= constraints/londrina_func.sdc
-TOP_RTL        ?= rtl/common/londrina_pkg.sv rtl/common/rst_sync.sv rtl/common/sync2.sv $(sort $(wildcard rtl/top/*.sv)) \
+TOP_RTL        ?= $(PACKAGE) rtl/common/rst_sync.sv rtl/common/sync2.sv $(sort $(wildcard rtl/top/*.sv)) \
                   $(TOP)/pathgroup_blackbox.sv
 
 # ---- block views -------------------------------------------------------------
@@ -29,7 +29,7 @@ TOP_MACRO_FAST := $(DAC_LIB_FAST) $(wildcard $(PG_LIB_FAST))
 TOP_ENV        := DESIGN=londrina RESULTS_DIR=$(TOP) SDC_FILE=$(TOP_SDC) \
                   MACRO_LEFS="$(TOP_MACRO_LEFS)" MACRO_LIBS_SLOW="$(TOP_MACRO_LIBS)" \
                   CELL_LIB_FAST=$(TOP_LIB_FAST) MACRO_LIBS_FAST="$(TOP_MACRO_FAST)" \
-                  LAYOUT_HOOKS=tools/layout_hooks.tcl
+                  LAYOUT_HOOKS=tools/layout_hooks.tcl INPUT_ROWS=$(TOP_ROWS)
 TOP_SETTINGS   := $(TOP_FLOW)/settings.tcl $(FLOW_SETTINGS)
 
 # Layout runs of the top take four cores, one run at a time.
@@ -59,7 +59,7 @@ $(TOP)/synth.v: $(TOP)/synth.md5
 
 # ---- layout stages -----------------------------------------------------------
 $(TOP)/1_floorplan.md5: $(TOP)/synth.v $(PG_LEF) FORCE
-	$(call stamp,$< $(TOP_SDC) $(TOP_MACRO_LEFS) $(TOP_FLOW)/floorplan.tcl $(TOP_SETTINGS))
+	$(call stamp,$< $(TOP_SDC) $(TOP_MACRO_LEFS) $(TOP_FLOW)/floorplan.tcl $(TOP_SETTINGS),input rows $(TOP_ROWS))
 
 $(TOP)/1_floorplan.odb: $(TOP)/1_floorplan.md5
 	$(call top_stage,1_floorplan,$(LAYOUT_RUN) $(TOP_FLOW)/floorplan.tcl)
@@ -144,7 +144,7 @@ $(TOP)/routed.png: $(TOP)/final.def $(TOP_FLOW)/picture.tcl
 	    openroad -gui -exit $(TOP_FLOW)/picture.tcl)
 
 signoff-londrina: $(TOP)/final.gds $(TOP)/final.def $(TOP)/synth.v
-	signoff run signoff/londrina.toml -j 8 --out $(BUILD)/signoff/londrina
+	signoff run signoff/$(TOP_LEVEL).toml -j 8 --out $(BUILD)/signoff/londrina
 
 cts-londrina:       $(TOP)/7_cts.odb
 groute-londrina:    $(TOP)/8_groute.odb
@@ -171,14 +171,14 @@ picture-londrina:   $(TOP)/placed.png
 # ---- checks ------------------------------------------------------------------
 check-floorplan-londrina: $(TOP)/6_stitch.odb
 	python3 scripts/check_top_floorplan.py --stage placed $(TOP)/6_stitch.def --settings $(TOP_FLOW)/settings.tcl \
-	    --limits signoff/londrina.limits.toml $(foreach lef,$(CELL_LEF) $(TOP_MACRO_LEFS),--lef $(lef))
+	    --limits signoff/$(TOP_LEVEL).limits.toml $(foreach lef,$(CELL_LEF) $(TOP_MACRO_LEFS),--lef $(lef))
 
 check-floorplan-londrina-routed: $(TOP)/final.def
 	python3 scripts/check_top_floorplan.py --stage routed $(TOP)/final.def --settings $(TOP_FLOW)/settings.tcl \
-	    --limits signoff/londrina.limits.toml $(foreach lef,$(CELL_LEF) $(TOP_MACRO_LEFS),--lef $(lef))
+	    --limits signoff/$(TOP_LEVEL).limits.toml $(foreach lef,$(CELL_LEF) $(TOP_MACRO_LEFS),--lef $(lef))
 
 early-londrina: $(TOP)/6_stitch.odb
-	signoff run signoff/londrina.toml --early $(TOP)/6_stitch.def
+	signoff run signoff/$(TOP_LEVEL).toml --early $(TOP)/6_stitch.def
 
 .PHONY: synth-londrina floorplan-londrina pins-londrina scan-londrina pdn-londrina place-londrina stitch-londrina picture-londrina \
         check-floorplan-londrina check-floorplan-londrina-routed early-londrina

@@ -86,6 +86,40 @@ foreach blockage [$block getBlockages] {
   set input_top [expr {min($input_top, [[$blockage getBBox] yMin])}]
 }
 
+# ---- Tie corridors along the long edges ---------------------------------------
+# Over the partitions the top has no metal across the stripes, and the
+# stripes meet only through the partitions' own grid, which the checks of
+# the top do not count. One TopMetal1 tie per net therefore runs up a side
+# margin that the partitions leave free on TopMetal1, VDD on the west and
+# VSS on the east, with vias to every stripe of its net.
+set tie_width [um 2.0]
+set spacing   [expr {round([$top_metal1 getSpacing])}]
+set used_x1   [$die xMax]
+set used_x2   [$die xMin]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] != "pathgroup"} {
+    continue
+  }
+  set shapes [$master getObstructions]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      set shapes [concat $shapes [$mpin getGeometry]]
+    }
+  }
+  foreach shape $shapes {
+    if {[$shape getTechLayer] == $top_metal1} {
+      set used_x1 [expr {min($used_x1, [[$inst getBBox] xMin] + [$shape xMin])}]
+      set used_x2 [expr {max($used_x2, [[$inst getBBox] xMin] + [$shape xMax])}]
+    }
+  }
+}
+set ties(VDD) [list [um 1.0] [expr {[um 1.0] + $tie_width}]]
+set ties(VSS) [list [expr {$used_x2 + $spacing}] [expr {$used_x2 + $spacing + $tie_width}]]
+if {[lindex $ties(VDD) 1] + $spacing > $used_x1 || [lindex $ties(VSS) 1] > [$die xMax] - [um 1.0]} {
+  error "the partitions leave no TopMetal1 margin for the supply ties"
+}
+
 # ---- TopMetal1 kept to the top's own regions ---------------------------------
 # Temporary obstructions keep the top's TopMetal1 stripes off the
 # partitions, whose TopMetal1 is their own grid, out of the channels, which
@@ -100,6 +134,14 @@ lappend keepouts [odb::dbObstruction_create $block $top_metal1 \
   [$die xMin] [expr {$input_top + $reach}] [$die xMax] [expr {$dac_channel - $reach}]]
 lappend keepouts [odb::dbObstruction_create $block $top_metal1 \
   [$die xMin] [expr {$dac_channel + $reach}] $halo_x [$die yMax]]
+
+# The stripes also stay a spacing clear of the two ties, which run the full
+# length of the strip.
+foreach net_name {VDD VSS} {
+  lassign $ties($net_name) x1 x2
+  lappend keepouts [odb::dbObstruction_create $block $top_metal1 \
+    [expr {max([$die xMin], $x1 - $spacing)}] [$die yMin] [expr {min([$die xMax], $x2 + $spacing)}] [$die yMax]]
+}
 
 # ---- Top grid ----------------------------------------------------------------
 # The offset is to the centre of the first stripe of a pair (VSS). One
@@ -225,38 +267,6 @@ foreach net_name {VDD VSS} {
 }
 
 # ---- Ties along the long edges -----------------------------------------------
-# Over the partitions the top has no metal across the stripes, and the
-# stripes meet only through the partitions' own grid, which the checks of
-# the top do not count. One TopMetal1 tie per net therefore runs up a side
-# margin that the partitions leave free on TopMetal1, VDD on the west and
-# VSS on the east, with vias to every stripe of its net.
-set tie_width [um 2.0]
-set spacing   [expr {round([$top_metal1 getSpacing])}]
-set used_x1   [$die xMax]
-set used_x2   [$die xMin]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master getName] != "pathgroup"} {
-    continue
-  }
-  set shapes [$master getObstructions]
-  foreach mterm [$master getMTerms] {
-    foreach mpin [$mterm getMPins] {
-      set shapes [concat $shapes [$mpin getGeometry]]
-    }
-  }
-  foreach shape $shapes {
-    if {[$shape getTechLayer] == $top_metal1} {
-      set used_x1 [expr {min($used_x1, [[$inst getBBox] xMin] + [$shape xMin])}]
-      set used_x2 [expr {max($used_x2, [[$inst getBBox] xMin] + [$shape xMax])}]
-    }
-  }
-}
-set ties(VDD) [list [um 1.0] [expr {[um 1.0] + $tie_width}]]
-set ties(VSS) [list [expr {$used_x2 + $spacing}] [expr {$used_x2 + $spacing + $tie_width}]]
-if {[lindex $ties(VDD) 1] + $spacing > $used_x1 || [lindex $ties(VSS) 1] > [$die xMax] - [um 1.0]} {
-  error "the partitions leave no TopMetal1 margin for the supply ties"
-}
 set tie_top(VDD) [expr {$dac_row_bottom - [um 1.0]}]
 set tie_top(VSS) [$die yMax]
 

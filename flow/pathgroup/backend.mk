@@ -29,17 +29,32 @@ $(PG)/7_route.md5: $(PG)/6_cts.odb FORCE
 $(PG)/7_route.odb $(PG)/final.def $(PG)/final.v $(PG)/final_power.v &: $(PG)/7_route.md5
 	$(call run_stage,7_route,$(PIN_CORES) $(LAYOUT_RUN) flow/pathgroup/route.tcl)
 
+# ---- routed ECO ---------------------------------------------------------------
+# A build that sets PG_ECO resizes drivers on the routed partition and routes
+# the touched nets again; its final netlist and DEF then come from that stage.
+ifeq ($(PG_ECO),1)
+PG_ROUTED := 8_eco
+
+$(PG)/8_eco.md5: $(PG)/7_route.odb FORCE
+	$(call stamp,$< $(BACKEND_COMMON) flow/pathgroup/eco.tcl)
+
+$(PG)/8_eco.odb: $(PG)/8_eco.md5
+	$(call run_stage,8_eco,$(PIN_CORES) $(LAYOUT_RUN) flow/pathgroup/eco.tcl)
+else
+PG_ROUTED := 7_route
+endif
+
 # ---- hand-off views ----------------------------------------------------------
 # Each corner's timing view comes from a session of its own, because a view
 # written with several corners loaded takes the slow clock-to-output.
-$(PG)/pathgroup_%.lib: $(PG)/7_route.odb flow/pathgroup/views.tcl $(BACKEND_COMMON)
-	$(call run_stage,views_$*,VIEW=$* $(PIN_CORES) $(LAYOUT_RUN) flow/pathgroup/views.tcl)
+$(PG)/pathgroup_%.lib: $(PG)/$(PG_ROUTED).odb flow/pathgroup/views.tcl $(BACKEND_COMMON)
+	$(call run_stage,views_$*,VIEW=$* ROUTED_STAGE=$(PG_ROUTED) $(PIN_CORES) $(LAYOUT_RUN) flow/pathgroup/views.tcl)
 
-$(PG)/pathgroup.lef: $(PG)/7_route.odb flow/pathgroup/views.tcl $(BACKEND_COMMON)
-	$(call run_stage,views_abstract,VIEW=abstract $(LAYOUT_RUN) flow/pathgroup/views.tcl)
+$(PG)/pathgroup.lef: $(PG)/$(PG_ROUTED).odb flow/pathgroup/views.tcl $(BACKEND_COMMON)
+	$(call run_stage,views_abstract,VIEW=abstract ROUTED_STAGE=$(PG_ROUTED) $(LAYOUT_RUN) flow/pathgroup/views.tcl)
 
 # ---- GDS and picture ---------------------------------------------------------
-$(PG)/final.gds: $(PG)/final.def scripts/stream_gds.py
+$(PG)/final.gds: $(PG)/final.def $(PG)/$(PG_ROUTED).odb scripts/stream_gds.py
 	$(call run_stage,gds,python3 scripts/stream_gds.py --def $< --gds $@ \
 	    --tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map \
 	    $(foreach lef,$(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS),--lef $(lef)) \
@@ -52,11 +67,11 @@ $(PG)/routed.png: $(PG)/final.def flow/common/picture.tcl
 PG_VIEWS := $(PG)/pathgroup.lef $(PG)/pathgroup_slow.lib $(PG)/pathgroup_typ.lib $(PG)/pathgroup_fast.lib
 
 cts-pathgroup:     $(PG)/6_cts.odb
-route-pathgroup:   $(PG)/7_route.odb
+route-pathgroup:   $(PG)/$(PG_ROUTED).odb
 views-pathgroup:   $(PG_VIEWS)
 gds-pathgroup:     $(PG)/final.gds $(PG)/routed.png
 
 signoff-pathgroup: $(PG)/final.gds $(PG)/final.def $(PG)/synth.v $(PG_VIEWS)
-	signoff run signoff/pathgroup.toml -j 8 --out $(BUILD)/signoff/pathgroup
+	signoff run signoff/$(PG_LEVEL).toml -j 8 --out $(BUILD)/signoff/pathgroup
 
 .PHONY: cts-pathgroup route-pathgroup views-pathgroup gds-pathgroup signoff-pathgroup

@@ -46,10 +46,11 @@ foreach inst [$block getInsts] {
 # ---- SRAM column -------------------------------------------------------------
 # The SRAMs stand in one column against the west edge, in back-to-back pairs.
 # All their signal pins are on one edge, which faces a logic band. From the
-# bottom: band, trajectory memory (pins down), coefficient memory (pins up),
-# band, delay lines (pins down, then up), band. The delay lines sit high, near
-# the complex multipliers that feed the result lane on the top edge. With an
-# odd count the last memory stands alone, its pins down.
+# bottom: band, the trajectory and coefficient memories (the lower one's pins
+# down, the upper one's up), band, delay lines (pins down, then up), band.
+# The delay lines sit high, near the complex multipliers that feed the result
+# lane on the top edge. With an odd count the last memory stands alone, its
+# pins down.
 set halo_x     20.0
 set halo_y     30.0
 set pair_gap   20.0
@@ -68,8 +69,18 @@ if {![llength $delay_lines] || ![info exists trajectory_memory] || ![info exists
 }
 set delay_lines [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $delay_lines]
 
+# The build sets the lower pair's order. At one path the trajectory memory
+# stands below with its pins down. At two paths its 64-bit read data feed 512
+# window registers, which the placer puts beside the upsampler in the band
+# between the pairs, so there it stands above the coefficient memory with its
+# pins up, facing that band.
+set lower_pair {}
+foreach name $::env(LOWER_PAIR) {
+    lappend lower_pair [set ${name}_memory]
+}
+
 set column {}
-foreach inst [concat [list $trajectory_memory $coefficient_memory] $delay_lines] {
+foreach inst [concat $lower_pair $delay_lines] {
     lappend column $inst [expr {[llength $column] % 4 == 0 ? "R0" : "MX"}]
 }
 set pair_count [expr {([llength $column] / 2 + 1) / 2}]
@@ -81,12 +92,13 @@ proc macro_size {inst} {
 }
 
 # ---- outline -----------------------------------------------------------------
-# The strip's 4:1 outline sets the width. With A_p the partition's core area from
-# the equation below (about 770,000 um2 at one path), C the top's own cells after
-# repair (about 244,000 um2, placed at 50% of the top's free area) and the DAC
-# row 315 um tall, the strip is (4 A_p + 2 C + 141,900) / W + 75 um tall, and
-# 4:1 gives W = 984 um: 743 um for the SRAM column with its halos and about
-# 235 um for the east logic column. The height follows from the area equation
+# The strip's 4:1 outline sets the width, which the build passes in. With A_p
+# the partition's core area from the equation below (about 770,000 um2 at one
+# path), C the top's own cells after repair (about 244,000 um2, placed at 50% of
+# the top's free area) and the DAC row 315 um tall, the strip is
+# (4 A_p + 2 C + 141,900) / W + 75 um tall, and 4:1 gives W = 984 um at one path:
+# 743 um for the SRAM column with its halos and about 235 um for the east logic
+# column. The height follows from the area equation
 #
 #     H_core = (A_cells * k / u + A_keepout) / W_core
 #
@@ -96,7 +108,7 @@ proc macro_size {inst} {
 # the placeable area, and A_keepout the SRAMs with their halos. Each pair's
 # keep-out is the union of its two halo boxes, which the 20 um gap joins; a
 # memory without a partner keeps its own box.
-set die_width     984.0
+set die_width     $::env(PARTITION_WIDTH)
 set row_height    3.78
 set site_width    0.48
 set margin_x      [expr {5 * $site_width}]

@@ -12,7 +12,7 @@ set corner_libs [dict create \
 
 if {$view eq "abstract"} {
     # ---- abstract ------------------------------------------------------------
-    read_db $results/7_route.odb
+    read_db $results/$::env(ROUTED_STAGE).odb
     write_partition_abstract $results/$design.lef
 } else {
     # ---- timing view ---------------------------------------------------------
@@ -22,7 +22,7 @@ if {$view eq "abstract"} {
     foreach lib [dict get $corner_libs $view] {
         read_liberty $lib
     }
-    read_db $results/7_route.odb
+    read_db $results/$::env(ROUTED_STAGE).odb
 
     set ::env(TIMING_VIEW) 1
     set ::clock_tree_built 1
