@@ -230,6 +230,22 @@ signoff_spef = $(sort $(wildcard $(BUILD)/signoff/$(1)/parasitics/*.spef) \
 handoff_copy = cp $(strip $(1)) $(HANDOFF)/$(strip $(2)) && printf '%s %s\n' \
                $(foreach file,$(1),$(strip $(2))$(if $(filter %/,$(2)),$(notdir $(file))) $(file)) >> $(HANDOFF_SOURCES)
 
+# The flow's constraints count port budgets from the helper's mean clock
+# arrival. The hand-off writes that register clock pin in, one file for each
+# mode and corner, because the register nearest the mean differs by corner.
+HANDOFF_MODES               := func shift
+HANDOFF_LEFS_pathgroup        = $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
+HANDOFF_LEFS_londrina         = $(TECH_LEF) $(CELL_LEF) $(DAC_LEF) $(PG)/pathgroup.lef
+HANDOFF_LIBS_slow_1p08V_125C  = $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW)
+HANDOFF_LIBS_typ_1p20V_25C    = $(CELL_LIB_TYP) $(MACRO_LIBS_TYP)
+HANDOFF_LIBS_fast_1p32V_m40C  = $(CELL_LIB_FAST) $(MACRO_LIBS_FAST)
+handoff_libs = $(HANDOFF_LIBS_$(2)) $(if $(filter londrina,$(1)),views/dacser/dacser_$(2).lib \
+               $(PG)/pathgroup_$(firstword $(subst _, ,$(2))).lib)
+handoff_sdc  = python3 scripts/handoff_sdc.py constraints/$(1)_$(2).sdc --top $(1) --netlist $(BUILD)/$(1)/final.v \
+               --run $(patsubst $(1)=%,%,$(filter $(1)=%,$(HANDOFF_RUNS))) --out $(BUILD)/$(1)/handoff_sdc \
+               $(foreach lef,$(HANDOFF_LEFS_$(1)),--lef $(lef)) $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) \
+               $(BUILD)/signoff/$(1)/parasitics/$(corner).spef "$(strip $(call handoff_libs,$(1),$(corner)))")
+
 # The partition's abstract is named in full rather than by PG_LEF, which CI
 # points at the early abstract of the grid stage.
 handoff: gds-londrina gds-pathgroup views-pathgroup
@@ -254,9 +270,10 @@ handoff: gds-londrina gds-pathgroup views-pathgroup
 # sign-off extraction
 	$(call handoff_copy, $(call signoff_spef,londrina),      spef/londrina/)
 	$(call handoff_copy, $(call signoff_spef,pathgroup),     spef/pathgroup/)
-# constraints by mode, with the partition's port budgets
-	$(call handoff_copy, constraints/londrina_func.sdc constraints/londrina_shift.sdc, sdc/)
-	$(call handoff_copy, constraints/pathgroup_func.sdc constraints/pathgroup_shift.sdc, sdc/)
+# constraints by mode and corner, with the partition's port budgets
+	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(level),$(mode)) &&)) true
+	$(foreach level,$(HANDOFF_LEVELS),$(call handoff_copy, $(foreach mode,$(HANDOFF_MODES),\
+	    $(HANDOFF_CORNERS:%=$(BUILD)/$(level)/handoff_sdc/$(level)_$(mode)_%.sdc)), sdc/) &&) true
 
 	python3 scripts/handoff_manifest.py $(HANDOFF) --sources $(HANDOFF_SOURCES) --runs "$(HANDOFF_RUNS)" \
 	    --levels $(HANDOFF_LEVELS) --signoff $(BUILD)/signoff

@@ -306,6 +306,14 @@ Ports                               ``func``                    ``shift``
 ``clk``                             period 7.272 ns             period 40 ns
 ==================================  ==========================  ==========================
 
+The hand-off's constraints read alone. The flow's constraints ask the
+sign-off's helper for the reference register, and the hand-off writes that
+register's clock pin in as ``-reference_pin``, in one file for each level,
+mode and corner (``LEVEL_MODE_CORNER.sdc``), since the register nearest the
+mean differs by corner. A generated file names its source and the sign-off run
+whose netlist and extraction it was resolved on. Like the flow's, these files
+assume propagated clocks, which the reader sets after the clock tree.
+
 The budget of 4.5 ns on either side of a hop is derived in the Channel
 Specification, section 11. In ``shift`` the lanes keep the functional budget,
 because a hop is the same wire at either period. The scan controls get the
