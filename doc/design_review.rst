@@ -195,3 +195,65 @@ C6    The spine runs 0.83 um over the           risk      Open. The top's extrac
       adds up to about 0.19 pF.                           row alike, against the input region.
 ====  ========================================  ========  ========================================  ============================
 
+
+
+4. Dual-path derivative
+=======================
+
+The dual-path derivative (Channel Specification, section 13) changes the
+architecture, so its sections were checked in the same way before its
+layout, against the requirements and the specification alone. The findings
+that could be shown are listed in the next table.
+
+====  ========================================  ========  ========================================  ============================
+ID    Failing case                              Severity  Fix or resolution                         Covered by
+====  ========================================  ========  ========================================  ============================
+D1    The 54 % partition, a strip of 3.9 to     serious   Open. The 4:1 strip and the 54 %          top floorplan check on the
+      4.1:1 and the top at 50 % of its free               partition are kept, the input region is   derivative (measured
+      area cannot all hold. At W = 1,244.16 um            sized for the 79 % local density that     utilization), listed open
+      the DAC row beside the macro is                     routed at one path, and the top's         in the pending list
+      256,460 um^2 of free area, 56 % of the              utilization is listed open with its
+      456,000 um^2 that 50 % allows, and holds            measured figure.
+      about 10,000 um^2 of cells. The input
+      region at 50 % would carry 218,000 um^2
+      on 199,540 um^2 (109 %). 50 % with a
+      routable input region needs
+      W <= 1,001.6 um, which gives 6.1:1.
+D2    The interface specification gave the      serious   The interface specification states the    bench at two paths
+      one-path cycles only. The second sum                two-path widths and moves every relation  (latency figure, DAC word
+      stage moves every relation at the macro's           at the macro's pins by one cycle; the     checks in every run)
+      pins by one cycle, and the port widths              synchronized ready still gates the last
+      double, so a bench written from it would            stage, so ``READY`` to ``VALID`` stays
+      check the wrong cycles.                             three cycles.
+D3    Both paths of a partition share the       serious   The interface specification states the    bench cases at two paths
+      trajectory memory's one port. Enabled two           rule: each path refills only in the       with both paths at the
+      cycles apart at the largest step, both              other path's half of the frame, restart   largest step and one
+      paths get the same u_0 and advance at the           loads take free cycles, the lower path    restart time, and
+      same update, and nothing stated which               first, and a TRAJ write takes the port    trajectory packets during
+      read waits.                                         from both paths.                          both restarts
+D4    The top's trial count rose by 6 cells,    minor     Counted from the derivative's own         run ``dual-trial``
+      yet the second sum stage needs at least             synthesis: 14,437 cells with 1,352 flops
+      72 flops (4,964 um^2).                              against 13,755 and 1,268 at one path.
+                                                          The 14,431 of the one-path table was a
+                                                          figure of an earlier RTL.
+D5    The east column was given as 437 um;      minor     Corrected to 434.88 um inside the core.   CI floorplan check
+      inside the core it is 434.88 um.
+D6    The strip height of 5,043.18 um was not   minor     The input region takes the remainder, as  top floorplan check
+      a whole number of rows.                             at one path: 226.14 um, strip
+                                                          5,046.30 um (4.06:1).
+D7    The macro's setup and hold working        minor     Corrected. The timing model checks setup  flat timing at the macro's
+      counted the 0.9 ns insertion and the                and hold at ``CLK``, and the insertion    data pins at both corners
+      tree's lead with opposite signs.                    serves only the tree builder, so the      (+3.400 ns setup, +0.142 ns
+                                                          lead costs setup and helps hold: a        hold at one path, run
+                                                          4.61 ns setup budget and a 0.06 ns hold   ``checks-7``)
+                                                          need at the fast corner.
+====  ========================================  ========  ========================================  ============================
+
+The check found sound the keep-out area (435,302 um^2), the column height
+(671.5 um of 1,099.98 um), the pin edges facing logic bands, 353 pin columns
+in the east column, the 18 and 20 bit sums, the latency of 20 + D at every
+ratio, the coefficient memory's 16 reads per frame, the spine (about 58 ohm,
+a pin spread near 0.05 ns), the scan chains (about 3,150 flops, 126 us of
+shift) and the macro's supply straps (5.4 mV at 20 mA). The top's share of
+static IR over the longer strip was not estimated and is measured by the
+sign-off run of the derivative.

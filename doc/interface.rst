@@ -364,3 +364,59 @@ Output            Meaning
 ``st_error``      Sticky OR of every error of section 7 at both levels. Set
                   from the cycle given there, cleared only by reset.
 ================  ============================================================
+
+
+11. Two paths per partition
+===========================
+
+The dual-path build sets ``PATHS = 2``. Sections 1 to 10 hold for it with the
+differences of this section. Paths are numbered 0 to 7, and path p is path
+p mod 2 of partition floor(p / 2). The result lanes are twice as wide, as
+given in the next table, with the packing of section 2.
+
+==============================  ====  ========  ==========================================
+Port                            Dir   Width     Function
+==============================  ====  ========  ==========================================
+``rs_in_i``, ``rs_in_q``        in    96 each   Slot s, path p at bits ``[(s*2+p)*16 +: 16]``
+``rs_out_i``, ``rs_out_q``      out   128 each  Same packing, four slots
+==============================  ====  ========  ==========================================
+
+``path_sum`` adds the eight results in two cycles (Channel Specification,
+section 5.4), so every relation at the macro's pins comes one cycle later
+than at one path. The synchronized ready still gates the last stage, so the
+relations of ``READY`` are unchanged. The relations that move are given in
+the next table.
+
+=========================  ==========================  ==========================
+Relation                   One path                    Two paths
+=========================  ==========================  ==========================
+First word after reset     c0 + 19                     c0 + 20
+DELAY, first word used     t + 13                      t + 14
+GAIN, STEP, tap at pins    local u_n + 7 - k           local u_n + 8 - k
+ENABLE 1, first result     local u_0 + 7 - k           local u_0 + 8 - k
+at the pins
+ENABLE 0, contribution     t + 11                      t + 12
+gone
+``VALID`` in cycle         slot valids in c - 1,       slot valids in c - 2,
+                           ready in c - 1              ready in c - 1
+``READY`` to ``VALID``     t + 3                       t + 3
+=========================  ==========================  ==========================
+
+The coefficient memory serves path 0 in slots 0 to 7 and path 1 in slots 8
+to 15. The trajectory memory holds path 0 in bits 31:0 and path 1 in bits
+63:32, and a TRAJ write changes only its path's half. Requests of the two
+paths meet on the trajectory memory's port as given in the next table.
+
+=========================  ====================================================
+Requests                   Outcome
+=========================  ====================================================
+TRAJ write against either  The write takes the port, and no read of either
+path's read                path is made in that cycle.
+Reads of the two paths     A path's reads for the running window are made only
+                           while the other path holds the multiply-accumulate
+                           unit, in slots 8 to 13 for path 0 and 0 to 5 for
+                           path 1, so they never meet.
+Restart loads of both      The eight loads after a restart take cycles in which
+paths                      neither a write nor a window read is made, path 0
+                           first while both wait.
+=========================  ====================================================

@@ -182,6 +182,8 @@ Total                                                   19 + D
 ======================================================  ======  ======================
 
 The bound is 20 cycles plus D, so one cycle of margin remains at every ratio.
+The dual-path derivative (section 6.4) registers two half sums ahead of the
+rounding stage, which takes that cycle, so its total is 20 + D.
 A word that arrives one cycle late (within the contract of section 4) sees
 18 cycles plus D. At r = 1 the look-ahead needs only two of the four cycles,
 and the elastic buffer holds the two extra words instead.
@@ -331,8 +333,11 @@ With x the delayed sample (0 while not valid) and t the tap, each path gives
 
   y_Q = sat(rnd(x_I * t_Q + x_Q * t_I, 15), 16)
 
-and 0 while the path is disabled. ``path_sum`` adds the four results per
-component into S and drives DATA = sat(rnd(S, 2), 14).
+and 0 while the path is disabled. ``path_sum`` adds the 4 * ``PATHS`` results
+per component into S and drives DATA = sat(rnd(S, 2), 14). With more than four
+terms the sum is split over two cycles: the lower and the upper half of the
+slots are added into two registers, the rounding constant with the lower
+half, and S is their sum in the next cycle. The result is the same integer.
 
 5.5 Formats and headroom
 ------------------------
@@ -516,8 +521,10 @@ Every cycle relation of this specification is the same at one and two paths,
 and at two the slots 8 to 15 serve path 1. At three paths one macro cannot
 serve 24 coefficient reads in 16 cycles. The alternative to a second copy is a
 24-cycle frame, which lowers the step limit to one sixth of a point and moves
-the restart alignment. The path index stays 4 bits, the path sum takes
-4 * ``PATHS`` terms, and the latency is unchanged.
+the restart alignment. The path index stays 4 bits and the path sum takes
+4 * ``PATHS`` terms. Eight terms do not fit one cycle after the hop from
+``u_pg3``, so at two paths the sum takes two cycles (section 5.4) and the
+latency is 20 + D.
 
 6.5 Size as placed
 ------------------
@@ -649,14 +656,16 @@ last branch differs. The macro's internal insertion of 0.9 ns is given to the
 tree builder, which clocks the pin ahead of the DAC row's registers by the
 tree's own delay: 0.94 ns at the slow corner but only 0.39 ns at the fast
 corner, where the buffers are about twice as fast and the macro's insertion
-is not. The setup budget from the launch clock is
+is not. The macro's timing model checks setup (1.5 ns) and hold (0.4 ns) at
+its ``CLK`` pin, and the insertion serves only the tree builder, so the lead
+costs setup and helps hold. The setup budget from the launch clock is
 
-  7.272 - 0.22 (uncertainty) - 1.5 (setup) - 0.9 (insertion) + 0.94 (lead) = 5.59 ns
+  7.272 - 0.22 (uncertainty) - 1.5 (setup) - 0.94 (lead) = 4.61 ns
 
 at the slow corner, for the data register's clock-to-output and the wire to
-the pin. The hold requirement, 0.4 ns plus 0.05 ns of uncertainty, is met at
-the fast corner with the 0.39 ns lead plus the clock-to-output and the wire,
-and the timing repair of the top pads the pins that need it. Flat timing
+the pin. The hold requirement, 0.4 ns plus 0.05 ns of uncertainty less the
+0.39 ns lead, leaves 0.06 ns at the fast corner for the clock-to-output and
+the wire, and the timing repair of the top pads the pins that need it. Flat timing
 gives +3.400 ns of setup (slow) and +0.142 ns of hold (fast) at the macro's
 data pins (run ``checks-7``).
 
@@ -969,3 +978,135 @@ compare against ``DATA_MAX`` cannot change the compare's result, because
 every bit below 13 is already set in 8191 and a negative operand stays
 negative. The model's tests show this by enumerating every operand of 18 and
 20 bits, and show that a stuck bit at 13 or above does change the result.
+
+
+13. Dual-path derivative
+========================
+
+13.1 Build
+----------
+
+The dual-path derivative is the same RTL built at two paths per partition
+(``PATHS = 2``), so the channel sums eight paths and places the 16 SRAMs of
+the requirements' memory list. Release 1.0 at one path stays the default
+build. The derivative's package sets ``PATHS`` and is the only source that
+differs, and its results stay in a build folder of their own. The module,
+instance, clock, mode and port names are those of section 1. The sign-off
+levels are named as in the next table.
+
+==============================  ==============================================
+Level                           Contents
+==============================  ==============================================
+``pathgroup_dual``              Module ``pathgroup`` at two paths, instances
+                                ``u_pg0`` to ``u_pg3``
+``londrina_dual``               Module ``londrina`` at eight paths, with
+                                ``u_dac``
+==============================  ==============================================
+
+Each partition holds two delay lines (``RM_IHPSG13_2P_256x32_c2_bm_bist``),
+one trajectory memory (``RM_IHPSG13_1P_256x64_c2_bm_bist``, bits 31:0 path 0
+and 63:32 path 1) and one coefficient memory
+(``RM_IHPSG13_1P_256x16_c2_bm_bist``, all 16 slots of the frame). The result
+lane carries two path results per slot, so ``rs_in`` is 192 bits of data and
+``rs_out`` 256. The path sum takes two cycles (section 5.4), and the latency
+is 20 cycles plus D, which is the requirements' bound (section 3.2). Every
+relation at the macro's pins therefore comes one cycle later than at one
+path, and the two paths of a partition share the trajectory memory's port, as
+the Interface Specification, section 11, states. The other cycle relations
+are those of release 1.0.
+
+13.2 Size
+---------
+
+Trial synthesis of both derivative levels at the slow corner gave the counts
+in the next table (run ``dual-trial``), beside those of release 1.0 from the
+same synthesis. The ceilings are twice the requirements' estimates.
+
+==========================  ==============  ==============  ==============
+Level                       One path        Two paths       Ceiling
+==========================  ==============  ==============  ==============
+``pathgroup``, each         17,363          31,429          34,000
+``londrina``, own cells     13,755          14,437          28,000
+Channel                     83,207          140,153
+==========================  ==============  ==============  ==============
+
+The partition's cell area is 412,471 um^2 and the top's about 197,000 um^2.
+The top gains the second sum stage (84 flops, 1,352 against 1,268). The
+channel is 1.7 times the requirements' estimate of about 82,000 cells, as the
+memory list's two paths per partition imply.
+
+13.3 Partition outline
+----------------------
+
+The partition's height follows from the equation of section 9.2 with the
+same allowance (1.10) and utilization (54 %). The column holds the
+coefficient and trajectory memories as the lower pair and the two delay lines
+as the upper pair. At two paths the trajectory memory stands above the
+coefficient memory with its pin edge up, because its 64-bit read data feed
+512 window registers that the placer puts in the band between the pairs,
+beside the upsampler (run ``dual-pg-route-2``). The 256x64 macro is 784.48 um
+wide, so the column with its east halo takes 804.5 um and the keep-out is
+435,302 um^2. The figures of the first
+floorplan are given in the next table.
+
+==============================  ==============================================
+Figure                          Value
+==============================  ==============================================
+Cells after synthesis           31,429 (960 buffers, 2,817 flops)
+Cell area A_syn                 412,471 um^2
+Scan growth A_scan              40,889 um^2
+Placed area target, x 1.10      498,697 um^2
+Placeable area, at 54 %         923,512 um^2
+Keep-out A_keep                 435,302 um^2
+Core                            1,239.36 x 1,099.98 um (291 rows)
+Die                             1,244.16 x 1,107.54 um (1,377,958 um^2)
+==============================  ==============================================
+
+The east column is 434.88 um wide inside the core. The lanes need 345
+pin columns on the top edge and 280 on the bottom edge, plus eight scan pins
+on each, at 0.96 um, so 339 um of that edge.
+
+13.4 Strip and top
+------------------
+
+The strip's height is the input region, the four partitions, five 15 um
+channels and the DAC row:
+
+  H = H_in + 4 x 1,107.54 + 75 + 315 um
+
+At W = 1,244.16 um the DAC row's free area beside the macro and its halo is
+F_dac = (W - 430) x 315 = 256,460 um^2. The top's own cells after scan, tree
+and repair are estimated at C = 228,000 um^2 from release 1.0's 225,125 um^2
+and the path sum's second stage. At 50 % of the top's free area the input
+region would be
+
+  H_in = (2C - F_dac) / W = 160.4 um
+
+and would carry about 218,000 um^2 of cells on 199,540 um^2, which cannot be
+placed. The DAC row alone is more than half the free area that the 50 %
+target allows, because the 256x64 macro widens the strip by 260 um while the
+top's own logic stays as it is. A strip narrow enough for 50 % with a
+routable input region (79 % local density, as routed at one path) is at most
+1,001.6 um wide, which gives a partition 1,372 um tall, a strip of 6.1:1 and
+an east column too narrow for the lanes' pins. The 4:1 outline and the 54 %
+partition are therefore kept, and the top's 50 % is not met at two paths. The
+input region is sized for the local density that release 1.0 routed, 79 %:
+
+  H_in = (C - 10,000 um^2) / (0.79 W) = 221.8 um, so 59 rows (223.02 um)
+
+and, as at one path, the die is rounded up to whole rows and the remainder
+lies below the first channel. The input region is 226.14 um tall, the strip
+1,244.16 x 5,046.30 um (4.06:1, 2,592 sites wide) and the free area
+537,815 um^2, so the top is at about 43 %. Its utilization is listed open
+with its measured figure.
+
+13.5 Clock, scan and power
+--------------------------
+
+The clock spine keeps the design of section 8.1. It is about 4.5 mm of
+TopMetal1 (about 58 ohm) over four partitions 1,107.54 um tall, with no delay
+branch, and the four partition clock pins must take the clock within 0.1 ns
+of each other at both corners and in both modes. Each partition's eight
+chains hold about 352 flops each, so a top chain holds about 3,150, which
+shifts in 126 us at 25 MHz. The grid is that of section 10 over a strip
+31 % longer. The partition's share of the IR limit stays 1.5 %.
