@@ -295,7 +295,7 @@ def main():
     outputs = cell_outputs_of(cell_model)
     outputs["dacser"] = {"READY", "TXP", "TXN"}
     for sram in ("RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x32_c2_bm_bist",
-                 "RM_IHPSG13_1P_256x16_c2_bm_bist"):
+                 "RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_256x16_c2_bm_bist"):
         outputs[sram] = {"A_DOUT", "B_DOUT"}
 
     # Chains of the partition, then of the top through it
@@ -331,7 +331,7 @@ def main():
             handle.write(os.path.abspath(path) + "\n")
         for name in ("RM_IHPSG13_1P_core_behavioral_bm_bist.v", "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
                      "RM_IHPSG13_2P_256x32_c2_bm_bist.v", "RM_IHPSG13_1P_256x32_c2_bm_bist.v",
-                     "RM_IHPSG13_1P_256x16_c2_bm_bist.v"):
+                     "RM_IHPSG13_1P_256x64_c2_bm_bist.v", "RM_IHPSG13_1P_256x16_c2_bm_bist.v"):
             handle.write(os.path.abspath(os.path.join(args.sram_models, name)) + "\n")
         for path in args.dac_model + [block_path, top_path, args.bench]:
             handle.write(os.path.abspath(path) + "\n")
