@@ -12,7 +12,9 @@ import sys
 # 54% scaled by the placed allowance over the routed one. Run pg-floorplan-4
 # grew the synthesized cells with scan (251,576 um2) by 1.054 at placement
 # (265,035 um2) and by 1.090 after routing (274,263 um2): 54% x 1.054 / 1.090
-# gives 52.2%.
+# gives 52.2%. At two paths per partition run dual-pg-route-3 grew them
+# (453,360 um2) by 1.042 and 1.088, which gives 51.7%; the build passes that
+# placed target.
 UTILIZATION_TARGET = {"placed": 0.522, "routed": 0.540}
 UTILIZATION_TOLERANCE = 0.010
 NOT_CELLS = re.compile(r"sg13g2_(fill|decap)_")
@@ -150,7 +152,7 @@ def check(args):
             continue
         cells += sizes[master][0] * sizes[master][1]
     utilization = cells / placeable
-    target = UTILIZATION_TARGET[args.stage]
+    target = args.placed_target if args.stage == "placed" and args.placed_target else UTILIZATION_TARGET[args.stage]
     low, high = target - UTILIZATION_TOLERANCE, target + UTILIZATION_TOLERANCE
     print(f"utilization {100 * utilization:.1f}% of {placeable:.0f} um2 of rows ({cells:.0f} um2 of cells),"
           f" {args.stage} band {100 * low:.1f} to {100 * high:.1f}%")
@@ -267,6 +269,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--stage", choices=sorted(UTILIZATION_TARGET), required=True)
+    parser.add_argument("--placed-target", type=float)
     try:
         faults = check(parser.parse_args())
     except OSError as error:
