@@ -26,6 +26,7 @@ PACKAGE      := rtl/dual/londrina_pkg.sv
 PG_WIDTH     := 1244.16
 PG_PAIR      := coefficient trajectory
 PG_ECO       := 1
+PG_PLACED    := --placed-target 0.517
 TOP_ROWS     := 59
 else
 $(error PATHS=$(PATHS): the channel is built with 1 or 2 paths per partition)
@@ -126,7 +127,7 @@ abstract-pathgroup:  $(PG)/pathgroup_early.lef
 
 # ---- checks ------------------------------------------------------------------
 check-floorplan-pathgroup: $(PG)/5_place.odb
-	python3 scripts/check_floorplan.py --stage placed --def $(PG)/5_place.def --settings $(FLOW_SETTINGS) \
+	python3 scripts/check_floorplan.py --stage placed --def $(PG)/5_place.def --settings $(FLOW_SETTINGS) $(PG_PLACED) \
 	    $(foreach lef,$(CELL_LEF) $(MACRO_LEFS),--lef $(lef))
 
 check-floorplan-pathgroup-routed: $(PG)/final.def
@@ -171,7 +172,7 @@ include flow/flat_timing.mk
 SIGNOFF_CORES ?= 8
 
 test-model:
-	python3 -m pytest -q tests/model
+	LONDRINA_PATHS=$(PATHS) python3 -m pytest -q tests/model
 
 signoff-function:
 	signoff run signoff/$(TOP_LEVEL).toml --only lock,design,bench,coverage,mutants \
@@ -181,8 +182,13 @@ signoff-function:
 # stage, since CI takes the partition no further than placement.
 ci: test-model signoff-function ci-pathgroup
 	$(MAKE) check-floorplan-londrina early-londrina PG_LEF=$(PG)/pathgroup_early.lef
+	$(MAKE) PATHS=2 ci-dual
 
-.PHONY: test-model signoff-function ci
+# The dual-path derivative: the model, the functional checks of its top, which
+# reads the whole RTL, and its partition through placement.
+ci-dual: test-model signoff-function ci-pathgroup
+
+.PHONY: test-model signoff-function ci ci-dual
 
 # ---- README picture ------------------------------------------------------------
 # doc/layout.png is generated from the top's merged GDS and committed.
