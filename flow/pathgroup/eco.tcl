@@ -40,6 +40,10 @@ foreach cell [get_cells *] {
 
 remove_fillers
 global_route -start_incremental
+
+# The same long nets can carry more than their driver's capacitance limit.
+repair_design -slew_margin 10 -cap_margin 10
+
 foreach item [lsort -unique $weak] {
     lassign $item name function size
     set stronger $size
