@@ -23,28 +23,38 @@ COEFFICIENTS = interpolator()
 WIDE_COEFFICIENTS = interpolator(window_beta=2.5)
 PATH_TOTAL = T.PARTITIONS * T.PATHS
 CASES = {}
+CASE_ROOT = Path(__file__).resolve().parent.parent / "tests" / "cases" / ("dual" if T.PATHS == 2 else "")
 RESET_CYCLES = 4
 MARKER = (2047, 2047)
 MARKER_WINDOW = 48
 LONG_SAMPLES = 140
 LONG_UPDATES = 15500
+LONG_GAIN_STEP = {1: 0x1400, 2: 0x0C00}
 MARKER_RULE = ("marker CYCLE DELAY: the marker word enters the pins in CYCLE and reaches the macro through",
                "the one enabled path, whose delay is DELAY; its response is the largest macro word",
                "(|DATA_I| + |DATA_Q|) in cycles CYCLE + DELAY to CYCLE + DELAY + 47, and that word is unique;",
                "every macro word from CYCLE up to the first word of the response is zero")
 
-def case(function):
-    CASES[function.__name__] = function
-    return function
+def case(*settings):
+    """Registers a case for the builds with these paths per partition.
+
+    A case written for the dual-path build alone carries the prefix dual_,
+    so both builds name their runs alike.
+    """
+    def register(function):
+        if T.PATHS in settings:
+            CASES[function.__name__.removeprefix("dual_")] = function
+        return function
+    return register
 
 
 # ---- configuration helpers ------------------------------------------------
 
-def load_coefficients(builder, partition, phases=range(32), table=COEFFICIENTS):
+def load_coefficients(builder, partition, phases=range(32), table=COEFFICIENTS, lane=0):
     for phase in phases:
         for j in range(8):
             index = phase * 8 + j
-            builder.send(P.coef(partition * T.PATHS, index, table[index]))
+            builder.send(P.coef(partition * T.PATHS + lane, index, table[index]))
 
 
 def load_coefficients_for(builder, paths, phases=range(32), table=COEFFICIENTS):
@@ -61,9 +71,14 @@ def configure(builder, path, delay=0, gain=0x8000, step=0):
     builder.send(P.delay(path, delay), P.gain(path, gain), P.step(path, step))
 
 
+def landing(builder, path):
+    """bc_in cycle of the path's partition that holds the last packet sent."""
+    return builder.cycle - 1 + T.LANE_ISSUE + T.BROADCAST_HOP * (1 + path // T.PATHS)
+
+
 def lane_cycle(builder, path):
     """Cycle from which the last packet sent is in the path's configuration register."""
-    return builder.cycle - 1 + T.LANE_ISSUE + T.BROADCAST_HOP * (1 + path // T.PATHS) + T.CONFIG_REGISTER
+    return landing(builder, path) + T.CONFIG_REGISTER
 
 
 def enable(builder, path, on=True):
@@ -119,7 +134,7 @@ def finish(name, builder, result, meta=(), comments=(), markers=(), error=0, roo
 
 # ---- cases ----------------------------------------------------------------
 
-@case
+@case(1, 2)
 def workload(root):
     delays = [0, 1, 127, 254, 3, 64, 200, 33]
     gains = [0x3400, 0x3000, 0x2800, 0x3800, 0x1800, 0x2000, 0x2c00, 0x1400]
@@ -164,7 +179,7 @@ def workload(root):
     return finish("workload", builder, result, meta, comments, markers, root=root)
 
 
-@case
+@case(1)
 def ratio_half(root):
     builder = Builder(seed=21)
     builder.reset(RESET_CYCLES)
@@ -198,7 +213,7 @@ def ratio_half(root):
     return finish("ratio_half", builder, result, [("ratio", "0x20000000")], comments, markers, root=root)
 
 
-@case
+@case(1)
 def ratio_half_full(root):
     builder = Builder(seed=22)
     builder.reset(RESET_CYCLES)
@@ -220,7 +235,7 @@ def ratio_half_full(root):
     return finish("ratio_half_full", builder, result, [("ratio", "0x20000000")], comments, error=1, root=root)
 
 
-@case
+@case(1)
 def path_enable(root):
     builder = Builder(seed=23)
     builder.reset(RESET_CYCLES)
@@ -257,7 +272,7 @@ def path_enable(root):
     return finish("path_enable", builder, result, [("ratio", "0x40000000")], comments, root=root)
 
 
-@case
+@case(1, 2)
 def full_scale(root):
     builder = Builder(seed=24)
     builder.reset(RESET_CYCLES)
@@ -276,6 +291,12 @@ def full_scale(root):
             # points 1 to 5 and the fading interpolator overshoots between them
             peak = [round(33000 * math.cos(math.pi * 0.5 * (j - 3 - 3 / 32))) for j in range(9)]
             samples = [(max(-32768, min(32767, v)), max(-32768, min(32767, -v))) for v in peak]
+            if path >= 4:
+                # the upper partitions of the dual-path build take the peak on Q
+                samples = [(q, i) for i, q in samples]
+        elif path == 6:
+            # a tap just below full scale, within 128 of the saturation bound
+            samples = [(32700, 32700)] * 9
         else:
             samples = [(-32768, -32768)] * 9
         load_trajectory(builder, path, samples)
@@ -326,7 +347,7 @@ def fading_max_stimulus(choose):
     return builder, landings
 
 
-@case
+@case(1)
 def fading_max(root):
     builder, _ = fading_max_stimulus(lambda path, landed, number: 10 + number % 20)
     result = simulate(builder.words)
@@ -362,7 +383,7 @@ def small_setup(builder, paths, seed, step=0x0100, delay=2):
     builder.drain()
 
 
-@case
+@case(1)
 def reset_mid(root):
     builder = Builder(seed=26)
     builder.reset(RESET_CYCLES)
@@ -393,7 +414,7 @@ def reset_mid(root):
     return finish("reset_mid", builder, result, meta, comments, root=root)
 
 
-@case
+@case(1)
 def packets(root):
     builder = Builder(seed=27)
     builder.reset(RESET_CYCLES)
@@ -434,7 +455,7 @@ def packets(root):
     return finish("packets", builder, result, [("ratio", "0x40000000")], comments, error=1, root=root)
 
 
-@case
+@case(1)
 def ready(root):
     builder = Builder(seed=28)
     builder.reset(RESET_CYCLES)
@@ -453,7 +474,7 @@ def ready(root):
     return finish("ready", builder, result, [("ratio", "0x40000000")], comments, root=root)
 
 
-@case
+@case(1)
 def changes(root):
     builder = Builder(seed=29)
     builder.reset(RESET_CYCLES)
@@ -481,7 +502,7 @@ def changes(root):
     return finish("changes", builder, result, [], comments, root=root)
 
 
-@case
+@case(1)
 def restarts(root):
     builder = Builder(seed=31)
     builder.reset(RESET_CYCLES)
@@ -524,7 +545,7 @@ def restarts(root):
     return finish("restarts", builder, result, [("ratio", "0x40000000")], comments, root=root)
 
 
-@case
+@case(1)
 def underrun(root):
     builder = Builder(seed=32)
     builder.reset(RESET_CYCLES)
@@ -554,7 +575,7 @@ def underrun(root):
     return finish("underrun", builder, result, [("ratio", "0x30000000")], comments, error=1, root=root)
 
 
-@case
+@case(1, 2)
 def long_fading(root):
     builder = Builder(seed=30)
     builder.reset(RESET_CYCLES)
@@ -572,7 +593,7 @@ def long_fading(root):
         # takes exactly -30720, a value the sweeps alone seldom hit.
         samples = [(-30720, -30720) if n % 9 == 4 else sample for n, sample in enumerate(samples)]
         load_trajectory(builder, path, samples)
-        configure(builder, path, delay=9 * path + 2, gain=0x7000 - 0x1400 * path, step=P.STEP_MAX)
+        configure(builder, path, delay=9 * path + 2, gain=0x7000 - LONG_GAIN_STEP[T.PATHS] * path, step=P.STEP_MAX)
     builder.drain()
     for path in range(PATH_TOTAL):
         builder.send(P.enable(path, 1))
@@ -591,10 +612,473 @@ def long_fading(root):
     return finish("long_fading", builder, result, [("ratio", "0x40000000")], comments, root=root)
 
 
+# ---- cases of the dual-path build -----------------------------------------
+# Paths 2k and 2k + 1 share partition k, its coefficient memory and its
+# trajectory port.
+
+def dual_setup(builder, settings, seed, phases=range(8)):
+    """Coefficients for each partition named, then each path's trajectory and (delay, gain, step)."""
+    for partition in sorted({path // T.PATHS for path in settings}):
+        load_coefficients(builder, partition, phases, lane=partition % T.PATHS)
+    for path, (delay, gain, step) in settings.items():
+        load_trajectory(builder, path, fading(10, seed=seed + path, level=0.6, scatter=0.2))
+        configure(builder, path, delay, gain, step)
+    builder.drain()
+
+
+def enable_together(builder, paths, on=True):
+    builder.send(*[P.enable(path, on) for path in paths])
+    builder.drain()
+    return lane_cycle(builder, paths[-1])
+
+
+def restart_together(builder, first, second):
+    """Enables both paths of a partition back to back, with one first update for both."""
+    enabled = (builder.cycle + P.PAYLOAD[P.ENABLE] + T.LANE_ISSUE + T.BROADCAST_HOP * (1 + first // T.PATHS)
+               + T.CONFIG_REGISTER - builder.release - T.PARTITION_RELEASE)
+    builder.run(-(enabled - 1) % T.FRAME)
+    return enable_together(builder, (first, second))
+
+
+def send_landing(builder, path, at, packet):
+    """Sends a packet whose write is in the path's bc_in register in cycle at (a word every cycle)."""
+    builder.until(at - T.LANE_ISSUE - T.BROADCAST_HOP * (1 + path // T.PATHS) - len(packet) + 1)
+    builder.send(packet)
+    builder.drain()
+    if landing(builder, path) != at:
+        raise AssertionError(f"packet for path {path} lands in {landing(builder, path)}, not {at}")
+
+
+@case(2)
+def dual_ratio_half(root):
+    builder = Builder(seed=41)
+    builder.reset(RESET_CYCLES)
+    builder.source = noise(411)
+    builder.late = 0.3
+    builder.send(P.ratio(0x2000_0000))
+    load_coefficients(builder, 3, range(8), lane=1)
+    load_trajectory(builder, 7, fading(10, seed=400, level=0.7, scatter=0.15))
+    load_trajectory(builder, 6, fading(10, seed=401, level=0.5, scatter=0.25))
+    configure(builder, 7, delay=0, gain=0x6000, step=0x0040)
+    configure(builder, 6, delay=9, gain=0x4000, step=0x0100)
+    builder.drain()
+
+    # latency markers through path 7 alone
+    builder.source = silence
+    settle(builder, enable(builder, 7))
+    markers = []
+    current = 0
+    for delay in (0, 1, 254):
+        if delay != current:
+            builder.send(P.delay(7, delay))
+            builder.drain()
+            builder.run(max(current, delay) + 40)
+            current = delay
+        markers.append((builder.mark(MARKER), delay))
+        builder.run(T.PIPELINE + delay + 40)
+
+    # random traffic on both paths of partition 3
+    builder.source = noise(412)
+    enable(builder, 6)
+    builder.run(1000)
+    result = simulate(builder.words)
+    comments = ["ratio 0.5, words at density 0.5 from the neighbor's accumulator, each up to one cycle late;",
+                "markers through path 7 alone, then random traffic on paths 6 and 7"]
+    return finish("ratio_half", builder, result, [("ratio", "0x20000000")], comments, markers, root=root)
+
+
+@case(2)
+def dual_ratio_half_full(root):
+    builder = Builder(seed=42)
+    builder.reset(RESET_CYCLES)
+    builder.mode = DENSE
+    builder.source = tone(0.011)
+    dual_setup(builder, {4: (3, 0x7000, 0x0080), 5: (40, 0x3000, 0x0200)}, 402)
+    enable(builder, 4)
+    settle(builder, enable(builder, 5))
+
+    # a word every cycle at ratio 0.5: the buffer overruns and drops words
+    builder.send(P.ratio(0x2000_0000))
+    builder.drain()
+    builder.run(900)
+    result = simulate(builder.words)
+    comments = ["ratio 0.5 with a word every cycle on paths 4 and 5: the elastic buffer overruns,",
+                "drops words and sets st_error; no packet follows the RATIO packet"]
+    return finish("ratio_half_full", builder, result, [("ratio", "0x20000000")], comments, error=1, root=root)
+
+
+def dual_path_enable_stimulus(spray):
+    builder = Builder(seed=43)
+    builder.reset(RESET_CYCLES)
+    builder.source = noise(421)
+    load_coefficients(builder, 2, lane=1)
+    load_coefficients(builder, 3, range(12))
+    load_trajectory(builder, 4, fading(12, seed=420))
+    load_trajectory(builder, 5, fading(24, seed=421, level=0.4, scatter=0.3))
+    load_trajectory(builder, 7, fading(10, seed=422))
+    configure(builder, 4, delay=5, gain=0x5000, step=0x1000)
+    configure(builder, 5, delay=254, gain=0x4000, step=0x2000)
+    configure(builder, 7, delay=77, gain=0x3000, step=0x0100)
+    builder.drain()
+
+    # configured while disabled, then enabled
+    enable(builder, 4)
+    builder.run(700)
+    enable(builder, 5)
+    builder.run(200)
+    enable(builder, 7)
+    builder.run(100)
+    builder.send(P.coef(1, 40, 0x1234))
+    builder.drain()
+    builder.run(200)
+
+    # path 4 off while path 5 runs, then a new trajectory and settings
+    enable(builder, 4, False)
+    builder.run(300)
+    load_trajectory(builder, 4, fading(12, seed=423, level=0.3, scatter=0.3))
+    configure(builder, 4, delay=9, gain=0x6000, step=0x2000)
+    builder.drain()
+
+    # Path 4 rewrites its half of word 9 across the window in which path 5
+    # reads its own T[9] from the other half.
+    if spray is None:
+        builder.run(1500)
+    else:
+        low, high = spray
+        for number, at in enumerate(range(low, high, T.TRAJ_WRITE_GAP)):
+            send_landing(builder, 4, at, P.traj(4, 9, 9000 - 1100 * number, -6000 + 800 * number))
+        builder.run(50)
+
+    # path 4 restarts while path 5 runs
+    enable(builder, 4)
+    builder.run(700)
+    return builder
+
+
+@case(2)
+def dual_path_enable(root):
+    result = simulate(dual_path_enable_stimulus(None).words)
+    run = result.epochs[-1].partitions[2].paths[1].runs[0]
+    builder = dual_path_enable_stimulus((run.reads[9] - 12, run.unused[9] + 13))
+    result = simulate(builder.words)
+    comments = ["paths 4, 5 and 7 configured while disabled and enabled, path 5 with delay 254;",
+                "partition 0 takes a coefficient write while partitions 2 and 3 run; path 4 is disabled",
+                "in mid-traffic, rewrites its trajectory while path 5 reads the same words, and restarts"]
+    return finish("path_enable", builder, result, [("ratio", "0x40000000")], comments, root=root)
+
+
+DUAL_TRAJ_WRITES = 1200
+
+
+def dual_fading_max_stimulus(choose):
+    builder = Builder(seed=45)
+    builder.reset(RESET_CYCLES)
+    builder.source = noise(431)
+    base = [fading(40, seed=440 + path, level=0.5, scatter=0.35, rate=0.15) for path in (0, 1)]
+    load_coefficients(builder, 0, lane=1)
+    for path in (0, 1):
+        load_trajectory(builder, path, base[path][:10])
+    configure(builder, 0, delay=7, gain=0x6000, step=0x4000)
+    configure(builder, 1, delay=90, gain=0x5000, step=0x3400)
+    builder.drain()
+
+    # The paths restart together at different steps, so a read of one path
+    # follows a read of another word by the other path, not of its own word.
+    restart_together(builder, 0, 1)
+
+    # Trajectory packets back to back, alternating between the paths. An idle
+    # byte after every fifth moves the writes across the slot frame.
+    revision = {}
+    for number in range(DUAL_TRAJ_WRITES):
+        path = number % 2
+        last = builder.cycle + len(builder.queue) + P.PAYLOAD[P.TRAJ]
+        index = choose(path, last + T.LANE_ISSUE + T.BROADCAST_HOP + T.TRAJ_WRITE, number)
+        revision[path, index] = revision.get((path, index), 0) + 1
+        i, q = base[path][index % 40]
+        turn = 1 - 0.02 * revision[path, index]
+        builder.send(P.traj(path, index, round(i * turn), round(q * turn)))
+        if number % 5 == 4:
+            builder.send([(0, 0)])
+    builder.drain()
+
+    # a sample read in the last write cycles is used only a row of points later
+    builder.run(700)
+    return builder
+
+
+@case(2)
+def dual_fading_max(root):
+    builder = dual_fading_max_stimulus(lambda path, landed, number: 10 + (number // 2) % 20)
+    result = simulate(builder.words)
+    runs = {path.index: path.runs[0] for path in result.epochs[-1].partitions[0].paths}
+
+    def choose(path, landed, number):
+        # ahead of the path's own read point, outside every order-free window
+        run = runs[path]
+        future = [j for j, at in run.reads.items() if at > landed + 8]
+        base = min(future) if future else max(run.reads) + 1
+        for offset in range(12):
+            index = base + (number // 2 + offset) % 12
+            if index in run.reads:
+                late = run.unused.get(index, run.stop)
+                if run.reads[index] - 6 <= landed < late + 6:
+                    continue
+            return index
+        raise AssertionError("no safe trajectory index")
+
+    builder = dual_fading_max_stimulus(choose)
+    result = simulate(builder.words)
+    comments = ["paths 0 and 1 at steps 0x4000 and 0x3400, restarted together, while TRAJ packets for both",
+                "arrive back to back; every write is kept outside its own path's order-free window"]
+    return finish("fading_max", builder, result, [("ratio", "0x40000000")], comments, root=root)
+
+
+@case(2)
+def dual_reset_mid(root):
+    builder = Builder(seed=46)
+    builder.reset(RESET_CYCLES)
+    builder.source = noise(441)
+    dual_setup(builder, {0: (2, 0x6000, 0x0100), 1: (13, 0x5000, 0x0180), 6: (68, 0x3000, 0x0100)}, 450)
+    enable(builder, 0)
+    enable(builder, 6)
+    settle(builder, enable(builder, 1))
+    builder.run(300)
+
+    # reset for the minimum length in the middle of a GAIN packet
+    builder.send(P.gain(1, 0x1234))
+    builder.run(2)
+    builder.reset(2)
+    release = builder.cycle
+    builder.raw(Word(valid=1, sop=1, cfg=(P.ENABLE << 4) | 1, i=1000, q=-1000))
+    builder.queue.append((0, 0x01))
+    builder.run(4)
+
+    # reload both paths of partition 0 after reset, one with the longest delay
+    dual_setup(builder, {0: (254, 0x6000, 0x0100), 1: (37, 0x4800, 0x0200)}, 460)
+    settle(builder, enable_together(builder, (0, 1)))
+    builder.run(300)
+    result = simulate(builder.words)
+    meta = [("reset_low", f"{release - 2} {release - 1}"), ("reset_release", release),
+            ("word_dropped", release), ("word_accepted", release + T.LINK_IGNORED)]
+    comments = ["rst_n low for two cycles in mid-traffic with paths 0, 1 and 6 running; R0 = reset_release;",
+                "the ENABLE header of path 1 in R0 is dropped and its payload byte in R0 + 4 is idle;",
+                "after the reload paths 0 and 1 restart together, path 0 with delay 254"]
+    return finish("reset_mid", builder, result, meta, comments, root=root)
+
+
+@case(2)
+def dual_packets(root):
+    builder = Builder(seed=47)
+    builder.reset(RESET_CYCLES)
+    builder.junk = True
+    builder.source = noise(451)
+    dual_setup(builder, {0: (2, 0x6000, 0x0100), 1: (9, 0x5000, 0x0100), 2: (15, 0x3800, 0x0100),
+                         3: (20, 0x4000, 0x0100), 4: (30, 0x5800, 0x0100)}, 460)
+    enable(builder, 0)
+    settle(builder, enable(builder, 3))
+    builder.run(60)
+
+    def raw(*pairs):
+        return list(pairs)
+
+    sequence = [
+        raw((1, 0x90), (0, 0x21), (0, 0x05)),                # unknown type 9, payload ignored
+        raw((1, 0x00), (0, 0x20)),                           # unknown type 0
+        P.delay(1, 255),                                     # illegal delay
+        P.step(3, 0x4001),                                   # step above the limit
+        P.ratio(0x1FFF_FFFF), P.ratio(0x4000_0001),          # ratio out of range
+        P.gain(PATH_TOTAL, 0x7000), P.enable(15, 1),         # path out of range
+        P.gain(0, 0x1111)[:2] + P.delay(0, 20),              # GAIN aborted by a DELAY header
+        P.gain(3, 0x7000) + raw((0, 0x44), (0, 0x55)),       # trailing bytes are idle
+        P.step(0, 0x0200) + P.delay(3, 6) + P.gain(0, 0x5000),  # back to back
+        P.coef(1, 17, 0x2000),                               # path 1 idle, path 0 runs: dropped
+        P.coef(2, 18, 0x2000),                               # path 2 idle, path 3 runs: dropped
+        P.coef(5, 17, 0x3000),                               # partition 2 idle: written
+    ]
+    for packet in sequence:
+        builder.send(packet)
+        builder.drain()
+        builder.run(40)
+
+    # every path of partitions 0 to 2 restarts on the coefficients as they stand
+    enable_together(builder, (0, 3), False)
+    builder.run(20)
+    settle(builder, enable_together(builder, (0, 1, 2, 3, 4)))
+    builder.run(200)
+    result = simulate(builder.words)
+    comments = ["malformed, unknown, aborted, out-of-range and back-to-back packets; junk on idle words;",
+                "coefficient writes through the idle path of a partition whose other path runs are dropped,",
+                "one to an idle partition is written, and five paths then restart on the coefficients"]
+    return finish("packets", builder, result, [("ratio", "0x40000000")], comments, error=1, root=root)
+
+
+@case(2)
+def dual_ready(root):
+    builder = Builder(seed=48)
+    builder.reset(RESET_CYCLES)
+    builder.source = noise(461)
+    dual_setup(builder, {2: (5, 0x5000, 0x0200), 3: (40, 0x4000, 0x0300), 5: (11, 0x3000, 0x0200)}, 470)
+    settle(builder, enable_together(builder, (2, 3, 5)))
+    builder.run(100)
+    for low, high in [(50, 100), (1, 1), (1, 1), (1, 3), (2, 1), (3, 5), (1, 1), (20, 60)]:
+        builder.ready = 0
+        builder.run(low)
+        builder.ready = 1
+        builder.run(high)
+    builder.run(100)
+    result = simulate(builder.words)
+    comments = ["READY falls and rises in mid-stream with paths 2, 3 and 5 running;",
+                "VALID and DATA are zero while it is seen low"]
+    return finish("ready", builder, result, [("ratio", "0x40000000")], comments, root=root)
+
+
+@case(2)
+def dual_changes(root):
+    builder = Builder(seed=49)
+    builder.reset(RESET_CYCLES)
+    builder.source = noise(471, amplitude=1200)
+    load_coefficients(builder, 0)
+    load_coefficients(builder, 1, range(16), WIDE_COEFFICIENTS, lane=1)
+    load_coefficients(builder, 3, range(16), lane=1)
+    settings = {0: (4, 0x5000, 0x1000), 1: (60, 0x2800, 0x0800), 2: (100, 0x3000, 0x0200),
+                3: (150, 0x2000, 0x0300), 7: (230, 0x2400, 0x0100)}
+    for path, (delay, gain, step) in settings.items():
+        load_trajectory(builder, path, fading(24, seed=480 + path))
+        configure(builder, path, delay, gain, step)
+    builder.drain()
+    settle(builder, enable_together(builder, list(settings)))
+    builder.run(200)
+    for packet in [P.delay(0, 17), P.gain(3, 0x6000), P.coef(5, 40, 0x1234), P.step(1, 0x4000),
+                   P.ratio(0x3333_3333), P.delay(2, 3), P.step(0, 0x3000), P.ratio(0x2666_6666),
+                   P.step(2, 0x0010), P.gain(1, 0x1000), P.delay(7, 254), P.gain(0, 0x1800),
+                   P.ratio(0x4000_0000)]:
+        builder.send(packet)
+        builder.drain()
+        builder.run(220)
+    result = simulate(builder.words)
+    comments = ["delay, gain, step and ratio changed in mid-stream on both paths of partitions 0 and 1",
+                "and on path 7; the neighbor follows every ratio; partitions 0 and 1 hold different",
+                "coefficient sets, and partition 2 takes a coefficient write while the other three run"]
+    return finish("changes", builder, result, [], comments, root=root)
+
+
+@case(2)
+def dual_restarts(root):
+    builder = Builder(seed=51)
+    builder.reset(RESET_CYCLES)
+    builder.source = noise(491, amplitude=200)
+
+    # deep negative taps, between -32767 and -24576 at unit gain
+    for partition in range(T.PARTITIONS):
+        load_coefficients(builder, partition, lane=partition % T.PATHS)
+    for path in range(PATH_TOTAL):
+        samples = [(-27500 + round(2500 * math.sin(0.9 * n + path)), -28500 + round(2500 * math.cos(0.7 * n - path)))
+                   for n in range(12)]
+        load_trajectory(builder, path, samples)
+        configure(builder, path, delay=path + 2, gain=0x8000, step=0x0800)
+    builder.drain()
+    enabled = enable_together(builder, list(range(PATH_TOTAL)))
+    settle(builder, enabled)
+    builder.run(40)
+
+    # GAIN packets three cycles apart land at every offset from the sampling
+    # cycle; the largest gain is held for six cycles, so every path samples it
+    for path in range(PATH_TOTAL):
+        for gain in (0x9000, 0x7400, 0xA000, 0x8800, 0xFFFF, 0xFFFF, 0x7800, 0x8000):
+            builder.send(P.gain(path, gain))
+        builder.drain()
+        builder.run(24)
+
+    # STEP packets likewise, between values whose carries differ, so a step
+    # taken one cycle off its sampling cycle moves the window wrongly
+    for path in range(PATH_TOTAL):
+        for _ in range(4):
+            for step in (0x4000, 0x0000, 0x3FFF, 0x0001, 0x4000, 0x2000, 0x0000, 0x3000):
+                builder.send(P.step(path, step))
+            builder.drain()
+            builder.run(7)
+        builder.send(P.step(path, 0x0800))
+        builder.drain()
+        builder.run(24)
+
+    # The lane holds the data of its last write, so each path is enabled
+    # again before any other write with data bit 0 set passes.
+    for path in range(PATH_TOTAL):
+        enable(builder, path, False)
+        builder.run(30)
+        enable(builder, path)
+        builder.run(40)
+
+    # Both paths of a partition restart together. A write of the second
+    # path's T[3] ahead of the enables is used, three writes take the port
+    # during the loads, and a write of the first path's T[2] from e + 40 on
+    # waits for the next pass. The lane data between the two ENABLE 0
+    # packets and the restart is even.
+    for partition in range(T.PARTITIONS):
+        first, second = partition * T.PATHS, partition * T.PATHS + 1
+        enable_together(builder, (first, second), False)
+        builder.run(30)
+        builder.send(P.traj(second, 3, -30000, -26000 - 500 * partition))
+        builder.drain()
+        restart_together(builder, first, second)
+        builder.send(P.traj(first, 200, 100, 100), P.traj(second, 201, 200, 200), P.traj(first, 202, 300, 300))
+        builder.drain()
+        builder.run(60)
+        builder.send(P.traj(first, 2, -32000, -32000))
+        builder.drain()
+        builder.run(40)
+    builder.run(T.RESTART_CYCLES + T.FRAME + 60)
+    result = simulate(builder.words)
+    comments = ["taps between -32767 and -24576 and beyond full scale on all paths, GAIN and STEP writes at",
+                "every offset from the sampling cycle, each path disabled and enabled again with no other lane",
+                "write in between, then both paths of each partition restarted together while trajectory",
+                "writes take the port"]
+    return finish("restarts", builder, result, [("ratio", "0x40000000")], comments, root=root)
+
+
+@case(2)
+def dual_underrun(root):
+    builder = Builder(seed=52)
+    builder.reset(RESET_CYCLES)
+    builder.source = noise(501)
+    builder.late = 0.3
+    builder.send(P.ratio(0x3000_0000))
+    dual_setup(builder, {0: (2, 0x6000, 0x0200), 1: (13, 0x5000, 0x0200), 6: (68, 0x4000, 0x0200)}, 510)
+    enable_together(builder, (0, 1))
+    settle(builder, enable(builder, 6))
+
+    # the first error comes from the far partition, through its idle path 7
+    builder.send(P.coef(7, 17, 0x2000))
+    builder.drain()
+    builder.run(100)
+
+    # The neighbor stalls twice and stays behind, so from then on each output
+    # lacks window words that arrive in the cycle it takes them or later.
+    for gap in (2, 5):
+        builder.mode = SILENT
+        builder.run(gap)
+        builder.mode = CONTRACT
+        builder.run(200)
+
+    # a gap of 40 cycles loses the input until reset
+    builder.mode = SILENT
+    builder.run(40)
+    builder.mode = CONTRACT
+    builder.run(150)
+    result = simulate(builder.words)
+    if not result.epochs[-1].resampler.lost:
+        raise AssertionError("underrun: the input is not lost")
+    comments = ["ratio 0.75; a coefficient write through idle path 7 while path 6 runs is the first error;",
+                "the neighbor then falls two and then five cycles behind its contract,",
+                "so windows miss their last words and read them as zero with an underrun;",
+                "a last gap of 40 cycles loses the input, and every later output is zero"]
+    return finish("underrun", builder, result, [("ratio", "0x30000000")], comments, error=1, root=root)
+
+
 def main():
     parser = argparse.ArgumentParser(description="write the testbench cases")
     parser.add_argument("names", nargs="*")
-    parser.add_argument("--root", default=str(Path(__file__).resolve().parent.parent / "tests" / "cases"))
+    parser.add_argument("--root", default=str(CASE_ROOT))
     arguments = parser.parse_args()
     for name in arguments.names or list(CASES):
         cycles, error = CASES[name](arguments.root)

@@ -33,6 +33,20 @@ class Memory:
         return [c for c, _ in self.history.get(address, ()) if low <= c < high]
 
 
+class Trajectory:
+    """Trajectory macro of a partition, one masked half of the word per path."""
+
+    def __init__(self, paths):
+        self.halves = [Memory() for _ in range(paths)]
+        self.writes = []
+
+    def write(self, cycle, address, lane, value):
+        if self.writes and cycle - self.writes[-1] < T.TRAJ_WRITE_GAP:
+            raise ModelError(f"trajectory writes in cycles {self.writes[-1]} and {cycle} leave no cycle for a deferred read")
+        self.writes.append(cycle)
+        self.halves[lane].write(cycle, address, value)
+
+
 class Run:
     """One enabled interval of a path, from its restart."""
 
@@ -49,13 +63,13 @@ class Run:
 
 
 class Path:
-    def __init__(self, index):
+    def __init__(self, index, trajectory):
         self.index = index
         self.enable = Timeline(0)
         self.delay = Timeline(0)
         self.gain = Timeline(0)
         self.step = Timeline(0)
-        self.trajectory = Memory()
+        self.trajectory = trajectory
         self.runs = []
 
     def delayed(self, samples, k, product):
@@ -84,13 +98,15 @@ class Partition:
         self.end = end
         self.errors = errors
         self.hazards = hazards
-        self.paths = [Path(position * T.PATHS + p) for p in range(T.PATHS)]
+        self.trajectory = Trajectory(T.PATHS)
+        self.paths = [Path(position * T.PATHS + p, self.trajectory.halves[p]) for p in range(T.PATHS)]
         self.coefficients = Memory()
 
     # ---- configuration writes ---------------------------------------------
 
     def configure(self, cycle, write):
-        path = self.paths[write.path - self.position * T.PATHS]
+        lane = write.path - self.position * T.PATHS
+        path = self.paths[lane]
         landed = cycle + T.CONFIG_REGISTER
         if write.target == T_ENABLE:
             path.enable.set(landed, write.data)
@@ -102,7 +118,7 @@ class Partition:
             path.step.set(landed, write.data)
         elif write.target == T_TRAJ:
             sample = (signed(write.data, 16), signed(write.data >> 16, 16))
-            path.trajectory.write(cycle + T.TRAJ_WRITE, write.index, sample)
+            self.trajectory.write(cycle + T.TRAJ_WRITE, write.index, lane, sample)
         elif write.target == T_COEF:
             if any(p.enable.at(cycle + T.COEF_CHECK) for p in self.paths):
                 rise = cycle + T.PARTITION_ERROR + self.position * T.STATUS_HOP + T.STATUS_OUTPUT

@@ -4,6 +4,15 @@
 # Every offset is in clock cycles. A value "in cycle c" is held by a register
 # during cycle c, that is, it was captured at the edge that starts cycle c.
 
+import os
+
+# ---- build ----------------------------------------------------------------
+# LONDRINA_PATHS selects the build: 1 (release) or 2 (dual-path derivative).
+PARTITIONS        = 4
+PATHS             = int(os.environ.get("LONDRINA_PATHS", "1"))
+if PATHS not in (1, 2):
+    raise ValueError(f"LONDRINA_PATHS must be 1 or 2, not {PATHS}")
+
 # ---- reset ----------------------------------------------------------------
 TOP_RELEASE       = 1    # top registers leave reset in cycle R0 + 1
 PARTITION_RELEASE = 2    # partitions leave reset in R0 + 2 (their local cycle 0)
@@ -46,7 +55,12 @@ PARAMETER_LEAD    = 8    # gain and step for update n are sampled in u_n - 8
 TAP_HOLD          = 1    # tap_n is in the tap register from u_n + 1
 POINT_LEAD        = 6    # points are started up to 6 beyond the window base m_n
 
-# Trajectory write visibility, writes counted by their bc_in cycle c.
+# The partition's paths share one trajectory port, each with its own masked
+# half of the word at two paths. A write defers a read of its cycle to the
+# next, which holds only while writes are at least six cycles apart.
+TRAJ_WRITE_GAP    = 6
+
+# Trajectory write visibility per path, writes counted by their bc_in cycle c.
 # T[0..7] are loaded at the restart in e: used if c <= e, unused if c >= e + 40.
 # T[j], j >= 8: n_a is the first update with m_n >= 32j - 230, n_b the first with
 # m_n >= 32j - 227; used if c <= u_{n_a} - 1, unused if c >= u_{n_b} - 25.
@@ -59,7 +73,9 @@ TRAJ_UNUSED_AT    = -25
 
 # ---- complex multiply, path sum and DAC interface -------------------------
 CMUL_STAGES       = 2    # product formed in R -> rs_out slot 0 in R + 2
-SUM_STAGES        = 1    # u_pg3.rs_out in Y - 1 -> macro data register in Y
+# u_pg3.rs_out in Y - SUM_STAGES -> macro data register in Y; more than four
+# terms are added as two registered half sums first
+SUM_STAGES        = 1 if PARTITIONS * PATHS <= 4 else 2
 READY_DELAY       = 3    # READY at the macro in t -> VALID in t + 3 (two-flop synchronizer)
 
 # ---- st_error rise after the event ----------------------------------------
@@ -70,8 +86,6 @@ PARTITION_ERROR   = 1    # COEF write in bc_in of partition p in b -> sd_out_err
 STATUS_OUTPUT     = 1    # u_pg0.sd_out_error in c -> st_error from c + 1
 
 # ---- derived --------------------------------------------------------------
-PARTITIONS        = 4
-PATHS             = 1
 SAMPLE_TO_BROADCAST = START_DELAY + FARROW_STAGES
 PIPELINE = (START_DELAY + FARROW_STAGES + BROADCAST_HOP + DELAY_LINE_STAGES
             + CMUL_STAGES + (PARTITIONS - 1) * RESULT_HOP + SUM_STAGES)

@@ -3,13 +3,12 @@
 # ---------------------------------------------------------------------------
 
 import filecmp
-from pathlib import Path
 
 import pytest
 
 from model import make_cases
 
-CASES = Path(__file__).resolve().parents[1] / "cases"
+CASES = make_cases.CASE_ROOT
 
 
 @pytest.mark.parametrize("name", sorted(make_cases.CASES))

@@ -8,10 +8,14 @@ from model import packets as P
 from model import timing as T
 from model.channel import Word, back, epochs_of, front, output, simulate
 from model.make_cases import configure, enable, load_coefficients, load_trajectory, settle
+from model.pathgroup import ModelError, Trajectory
 from model.signals import noise, silence
 from model.stimulus import CONTRACT, DENSE, SILENT, Builder
 
 FLAT = [(16384, 0)] * 10
+
+# latency less the delay: the two-path sum takes a second cycle
+LATENCY = {1: 19, 2: 20}[T.PATHS]
 
 
 def flat_path(builder, path=0, delay=0, step=0):
@@ -52,8 +56,8 @@ def test_ratio_one_is_a_pure_delay(delay):
     assert checked == 250 and result.errors == []
 
 
-def test_pipeline_is_nineteen_cycles():
-    assert T.PIPELINE == 19
+def test_pipeline_follows_the_latency_table():
+    assert T.PIPELINE == LATENCY
 
 
 @pytest.mark.parametrize("delay", [0, 1, 254])
@@ -67,8 +71,8 @@ def test_marker_latency(delay):
     builder.run(delay + 40)
     result = simulate(builder.words)
     nonzero = [c for c in range(cycle, len(builder.words)) if result.expect[c][1]]
-    assert nonzero == [cycle + 19 + delay]
-    assert result.expect[cycle + 19 + delay] == (1, 2000, 0)
+    assert nonzero == [cycle + LATENCY + delay]
+    assert result.expect[cycle + LATENCY + delay] == (1, 2000, 0)
 
 
 def test_dense_words_at_half_ratio_overrun():
@@ -418,3 +422,38 @@ def test_trajectory_bounds_follow_the_position():
     # 0x4000 moves one point per four updates: m_n >= 26 first at n = 104
     assert baseline.reads[8] == first + 104 * 4 + T.TRAJ_USED_AT
     assert baseline.unused[8] == first + 116 * 4 + T.TRAJ_UNUSED_AT
+
+
+# ---- shared trajectory port -----------------------------------------------
+
+def test_trajectory_writes_closer_than_a_packet_are_refused():
+    memory = Trajectory(T.PATHS)
+    memory.write(100, 5, 0, (1, 1))
+    memory.write(106, 6, T.PATHS - 1, (2, 2))
+    with pytest.raises(ModelError, match="deferred read"):
+        memory.write(111, 7, 0, (3, 3))
+
+
+@pytest.mark.skipif(T.PATHS != 2, reason="two paths per partition")
+def test_each_path_writes_its_own_half_of_the_word():
+    builder = started()
+    load_coefficients(builder, 0, range(8))
+    load_trajectory(builder, 0, FLAT)
+    load_trajectory(builder, 1, [(-8192, 8192)] * 10)
+    configure(builder, 0, delay=0, gain=0x8000)
+    configure(builder, 1, delay=0, gain=0x8000)
+    builder.drain()
+    builder.send(P.enable(0, 1), P.enable(1, 1))
+    builder.drain()
+    settle(builder, builder.cycle + 8)
+    builder.run(100)
+    result = simulate(builder.words)
+    paths = result.epochs[0].partitions[0].paths
+    assert paths[0].runs[0].taps[-1] == (16384, 0)
+    assert paths[1].runs[0].taps[-1] == (-8192, 8192)
+
+    # the sample times 0.5 from path 0 and times (-0.25 + 0.25j) from path 1
+    words = words_at(builder)
+    cycle = len(builder.words) - 1
+    i, q = words[cycle - T.PIPELINE]
+    assert result.expect[cycle] == (1, i - q, i + q)

@@ -3,14 +3,14 @@
 # ---------------------------------------------------------------------------
 
 from functools import lru_cache
-from pathlib import Path
+
+import pytest
 
 from model import timing as T
 from model.channel import Word, simulate
+from model.make_cases import CASE_ROOT as CASES
 from model.packets import T_COEF, T_ENABLE
 from model.signals import interpolator
-
-CASES = Path(__file__).resolve().parents[1] / "cases"
 
 
 def signed_12(value):
@@ -98,11 +98,11 @@ def test_restarts_enable_again_with_no_odd_data_between():
         toggles = [n for n, (_, w) in enumerate(writes) if w.target == T_ENABLE and w.path == path]
         off = [n for n in toggles if writes[n][1].data == 0]
         assert off, path
-        again = min(n for n in toggles if n > off[-1])
+        again = min(n for n in toggles if n > off[0])
         assert writes[again][1].data == 1
-        assert all(w.data & 1 == 0 for _, w in writes[off[-1]:again]), path
+        assert all(w.data & 1 == 0 for _, w in writes[off[0]:again]), path
         runs = paths_of(result)[path].runs
-        assert len(runs) == 2 and runs[1].taps, path
+        assert len(runs) == len(off) + 1 and all(run.taps for run in runs), path
 
 
 # ---- resampler ------------------------------------------------------------
@@ -114,8 +114,90 @@ def test_underrun_follows_an_error_from_the_far_partition():
     assert {reason for _, reason in result.errors} == {first[1], "underrun"}
 
 
-def test_underrun_stays_behind_without_losing_the_input():
+def test_underrun_stays_behind_until_a_long_gap():
     result = replay("underrun")
-    assert not result.epochs[-1].resampler.lost
     late = [cycle for cycle, reason in result.errors if reason == "underrun"]
     assert max(late) > len(result.expect) - 20
+
+    # only the dual-path case ends with a gap that loses the input
+    resampler = result.epochs[-1].resampler
+    assert resampler.lost == (T.PATHS == 2)
+    if resampler.lost:
+        assert all(word == (1, 0, 0) for word in result.expect[-100:])
+
+
+# ---- workload -------------------------------------------------------------
+
+def test_workload_programs_every_path_apart():
+    paths = paths_of(replay("workload"))
+    assert len(paths) == T.PARTITIONS * T.PATHS
+    for register in ("delay", "gain", "step"):
+        values = [getattr(path, register).changes()[0][1] for path in paths]
+        assert len(set(values)) == len(values), register
+    first = [path.trajectory.read(10**9, 0) for path in paths]
+    assert len(set(first)) == len(first)
+
+
+# ---- two paths per partition ----------------------------------------------
+
+dual = pytest.mark.skipif(T.PATHS != 2, reason="cases of the dual-path build")
+
+
+@dual
+def test_coefficient_writes_through_an_idle_path():
+    result = replay("packets")
+    partitions = result.epochs[-1].partitions
+    table = interpolator()
+    assert partitions[0].coefficients.read(10**9, 17) == table[17]
+    assert partitions[1].coefficients.read(10**9, 18) == table[18]
+    assert partitions[2].coefficients.read(10**9, 17) == 0x3000
+    for path in paths_of(result)[:5]:
+        assert path.runs and path.runs[-1].taps, path.index
+
+
+@dual
+def test_idle_path_write_is_the_first_error():
+    result = replay("underrun")
+    first = min(result.errors)
+    assert first[1] == "coefficient write while enabled"
+    cycle = max(c for c, w in result.epochs[-1].writes if w.target == T_COEF and w.path == 7)
+    paths = paths_of(result)
+    landed = cycle + 4 * T.BROADCAST_HOP
+    assert paths[6].enable.at(landed) and not paths[7].enable.at(landed)
+    last_byte = cycle - T.LANE_ISSUE
+    assert first[0] == last_byte + 6 + 2 * 3
+
+
+@dual
+def test_trajectory_writes_cross_the_other_paths_read():
+    partition = replay("path_enable").epochs[-1].partitions[2]
+    run = partition.paths[1].runs[0]
+    low, high = run.reads[9] - 12, run.unused[9] + 13
+    landed = partition.trajectory.halves[0].landings(9, low, high)
+    assert landed[0] <= run.reads[9] and landed[-1] >= run.unused[9]
+    assert partition.trajectory.halves[1].landings(9, low, high) == []
+
+
+@dual
+def test_fading_max_writes_both_halves_in_every_slot():
+    result = replay("fading_max")
+    partition = result.epochs[-1].partitions[0]
+    release = result.epochs[-1].release + T.PARTITION_RELEASE
+    for half in partition.trajectory.halves:
+        cycles = [c for history in half.history.values() for c, _ in history]
+        assert {(c - release) % T.FRAME for c in cycles} == set(range(T.FRAME))
+    runs = [path.runs[0] for path in partition.paths]
+    assert runs[0].first_update == runs[1].first_update
+    assert [path.step.at(runs[0].first_update) for path in partition.paths] == [0x4000, 0x3400]
+    assert min(len(run.reads) for run in runs) >= 20
+
+
+@dual
+def test_both_paths_restart_together_around_trajectory_writes():
+    for partition in replay("restarts").epochs[-1].partitions:
+        first, second = (path.runs[-1] for path in partition.paths)
+        assert second.start - first.start == 2 and first.first_update == second.first_update
+        assert partition.trajectory.halves[1].landings(3, first.start - 40, second.start + 1)
+        assert partition.trajectory.halves[0].landings(2, first.start + T.FIRST_UNUSED, first.stop)
+        during = [c for c in partition.trajectory.writes if first.start < c < second.start + T.FIRST_UNUSED]
+        assert len(during) >= 2
