@@ -420,3 +420,10 @@ Restart loads of both      The eight loads after a restart take cycles in which
 paths                      neither a write nor a window read is made, path 0
                            first while both wait.
 =========================  ====================================================
+
+A deferred window read completes in the next cycle, as at one path. A path
+wants its window read from the first slot of its window, and writes are at
+least six cycles apart, so a deferred read never reaches the window's last
+slot. The write-visibility rows of section 8 hold for each path with its own
+restart cycle e and updates u_n, including when its loads wait behind the
+other path's loads and writes.

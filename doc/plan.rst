@@ -1059,7 +1059,7 @@ Placed area target, x 1.10      498,697 um^2
 Placeable area, at 54 %         923,512 um^2
 Keep-out A_keep                 435,302 um^2
 Core                            1,239.36 x 1,099.98 um (291 rows)
-Die                             1,244.16 x 1,107.54 um (1,377,958 um^2)
+Die                             1,244.16 x 1,107.54 um (1,377,957 um^2)
 ==============================  ==============================================
 
 The east column is 434.88 um wide inside the core. The lanes need 345
@@ -1110,3 +1110,39 @@ of each other at both corners and in both modes. Each partition's eight
 chains hold about 352 flops each, so a top chain holds about 3,150, which
 shifts in 126 us at 25 MHz. The grid is that of section 10 over a strip
 31 % longer. The partition's share of the IR limit stays 1.5 %.
+
+13.6 Verification at two paths
+------------------------------
+
+The testbench runs the same case names at both settings, from the cases that
+the model writes at each. At two paths the cases program all eight paths
+with distinct delays, gains, steps and trajectories in one packet stream.
+``fading_max`` runs trajectory packets of both paths of every partition at
+two steps, restarted together, so that writes defer window reads and loads
+of either path. ``restarts`` restarts both paths of each partition together
+with writes during the loads, and ``path_enable`` rewrites a word of one path
+across the other path's read window. ``packets`` and ``underrun`` drop and
+flag a COEF write while one path of two runs. The latency markers cover
+D = 0, 1, 3, 33, 64, 127, 200 and 254 at r = 1, and 1 and 254 at r = 0.5.
+
+13.7 Die areas
+--------------
+
+The derivative's outlines follow from the equations of sections 13.3 and 13.4
+and are given in the next table, for the limits of both levels.
+
+==================  ======================  ==================  ===================
+Level               Outline                 Die area            Derivation
+==================  ======================  ==================  ===================
+``pathgroup_dual``  1,244.16 x 1,107.54 um  1,377,957 um^2      54 % of the
+                                                                placeable area,
+                                                                291 rows, 2,592
+                                                                sites
+``londrina_dual``   1,244.16 x 5,046.30 um  6,278,405 um^2      four partitions,
+                                                                five 15 um
+                                                                channels, the
+                                                                315 um DAC row and
+                                                                a 226.14 um input
+                                                                region (4.06:1)
+==================  ======================  ==================  ===================
+
