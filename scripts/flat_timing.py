@@ -168,6 +168,9 @@ PATH_LINES = [
     r"Path Type: (max|min)",
     r"Fanout\s+Cap\s+Slew\s+Delay\s+Time\s+Description",
     rf"\s+(\d+\s+)?({NUMBER}\s+)+([\^v]\s+)?\S.*",
+    r"Time Borrowing Information",
+    rf"(\S+ nominal pulse width|clock latency difference|library setup time|CRPR difference|max time borrow"
+    rf"|actual time borrow)\s+{NUMBER}",
 ]
 SLACK_LINE = re.compile(rf"\s+({NUMBER})\s+slack \((MET|VIOLATED)\)")
 SECTIONS = ["setup, five worst", "hold, five worst", "DAC data pins, worst setup", "DAC data pins, worst hold",
