@@ -191,11 +191,12 @@ ci-dual: test-model signoff-function ci-pathgroup
 .PHONY: test-model signoff-function ci ci-dual
 
 # ---- README picture ------------------------------------------------------------
-# doc/layout.png is generated from the top's merged GDS and committed.
-doc/layout.png: $(BUILD)/londrina/final.gds scripts/layout_picture.py
+# doc/layout.png (and doc/layout_dual.png of the derivative) is generated
+# from the top's merged GDS and committed.
+doc/layout$(LEVEL_SUFFIX).png: $(BUILD)/londrina/final.gds scripts/layout_picture.py
 	klayout -zz -r scripts/layout_picture.py -rd gds=$< -rd png=$@ -rd width=200
 
-layout-picture: doc/layout.png
+layout-picture: doc/layout$(LEVEL_SUFFIX).png
 .PHONY: layout-picture
 
 # ---- full sign-off -------------------------------------------------------------
