@@ -245,3 +245,44 @@ Power                          Activity comes from a run without cell delays, so
 
 The figures come from the release runs named in the README's release
 section.
+
+
+9. Dual-path derivative
+=======================
+
+The derivative is built by ``make PATHS=2`` into ``build/dual`` with the
+same scripts. The build sets the partition's width (1,244.16 um), the order
+of the lower SRAM pair (the trajectory memory above the coefficient memory,
+its pins facing the band that holds its window registers), the partition's
+placed utilization target (51.7 %) and the top's input rows (59), and adds a
+routed ECO stage to the partition (``flow/pathgroup/eco.tcl``). That stage
+repairs capacitance and slew with a 10 % margin and gives a driver on a path
+within 0.25 ns of failing whose slew is over 0.5 ns the strongest size of its
+function, because the router lengthened some of the trajectory memory's
+read-data nets well past their global routes. The first full pass is
+recorded in ``runs/dual_first_pass.rst``, and its figures are given in the
+next table.
+
+=============================  ==========================  ==========================
+Figure                         ``pathgroup_dual``          ``londrina_dual``
+=============================  ==========================  ==========================
+Sign-off                       PASS, 28 checks             PASS, 30 checks
+                               (``dual-pg-signoff-3``)     (``dual-top-signoff-2``)
+Setup, slow corner             +0.009 ns                   +0.169 ns
+Hold, fast corner              +0.058 ns                   +0.044 ns
+Cells: synthesized, logic,     31,429, 30,467, 36,312      14,381, 13,811, 16,949
+placed
+Cell area after routing        493,270 um^2 (53.4 %)       239,782 um^2 (44.6 %)
+Die                            1,244.16 x 1,107.54 um      1,244.16 x 5,046.30 um
+Static IR drop                 0.06 %                      0.97 %; DAC pins 9.86 mV
+                                                           and 11.67 mV
+DRC, LVS                       clean                       clean
+=============================  ==========================  ==========================
+
+The channel places 16 SRAMs and 162,197 cells (4 x 36,312 + 16,949), of
+which 135,679 are logic cells, about twice the requirements' estimate of
+82,000 cells. Each partition's placed count is over its ceiling of 34,000,
+while its synthesized count, which the sign-off holds to the ceiling, is
+under it. The top's utilization misses
+its 50 % target for the reason that the Channel Specification, section 13.4,
+derives, and stands on the pending list.

@@ -19,8 +19,10 @@ The specification is `doc/plan.rst`, the port and register behaviour
 Release 1.0 (see below). Figures are from commit `639b0a1`, built from a
 clean checkout by `make signoff` (runs `pg-signoff-7`, `top-signoff-7` and
 `checks-7`, 24 December 2026), on the RTL frozen at commit `bcddf78`. Later
-commits change documents, run records and the own checks (the strict antenna
-check), and no input of a layout.
+commits add the dual-path derivative beside it (section below) and change
+documents, run records and the own checks; a clean `make signoff` of commit
+`d2289cb` gave the same GDS at both levels byte for byte and every recorded
+figure (runs `pg-signoff-9`, `top-signoff-9`, `checks-9`).
 
 - **Signed off:** `make signoff` from a clean checkout gives SIGNOFF PASS at
   both levels, the partition `pathgroup` (29 checks) and the top `londrina` (30 checks,
@@ -101,9 +103,15 @@ and the sign-off's release run of each level. The record is
 | top-release-1 | `signoff run signoff/londrina.toml --release` | SIGNOFF PASS with the release bars, nothing not run |
 | antenna-strict-1 | strict antenna check of both merged GDS | 0 markers |
 | ci-1.0 | `HOME= bash .ci/run` in a clean clone | PASS, 510 s |
+| ci-3 | the same at commit `0f7ac09`, which adds the derivative's checks | PASS, 1,019 s beside other runs |
 
 Every figure of both sign-offs equalled its recorded figure (the `record`
-check). The lock check reads not applicable in a clone outside the project's
+check). After the derivative's build settings, the two-stage sum above four
+terms and the top grid's tie corridors went in, a clone of commit `d2289cb`
+with an empty build folder ran `make signoff` again: SIGNOFF PASS at both
+levels with the `record` check, all own checks passing, and both GDS equal to
+the hand-off's by SHA-256 (runs `pg-signoff-9`, `top-signoff-9`, `checks-9`,
+`antenna-strict-3`; record `runs/dual_first_pass.rst`). The lock check reads not applicable in a clone outside the project's
 working tree; `signoff lock` passes in it.
 
 - **Closed:** timing at both levels and flat, in both modes at both corners;
@@ -116,6 +124,57 @@ working tree; `signoff lock` passes in it.
   known weaknesses listed under Status. The kit's extra DRC rules and density
   were not checked at a release of over 10,000 cells, as the sign-off allows.
 
+## Dual-path derivative
+
+The derivative builds the same RTL at two paths per partition
+(`make PATHS=2 ...`, results in `build/dual`), so the channel sums eight paths
+and places the 16 SRAMs of the requirements' memory list. Its levels are
+`pathgroup_dual` and `londrina_dual`, and the specification is section 13 of
+`doc/plan.rst` and section 11 of `doc/interface.rst`. Release 1.0 stays the
+default build and rebuilds unchanged (section Release 1.0).
+
+- **Status:** first full pass done, not signed off. Figures are from runs
+  `dual-pg-signoff-3`, `dual-top-signoff-2` and `dual-checks-2` on the
+  layouts that commit `f54d7e8` builds (record `runs/dual_first_pass.rst`).
+  Both levels give SIGNOFF PASS; the top's utilization check fails.
+- **RTL freeze:** commit `3aba3b4` (the path sum in two registered halves
+  above four terms, the only RTL change for the derivative).
+- **Outlines:** partition 1,244.16 x 1,107.54 um (1,377,957 um2), strip
+  1,244.16 x 5,046.30 um (6,278,405 um2, 4.06:1), derived in section 13 of the
+  specification.
+
+| target | required | measured | run |
+|---|---|---|---|
+| SRAM macros | 16 | 16 (four per partition) | dual-pg-signoff-3 |
+| cells after synthesis | partition <= 34,000, top <= 28,000 | 31,433 and 14,437 | dual-trial |
+| setup, slow corner | >= 0 | partition +0.009 ns, top +0.169 ns, flat +0.010 ns | dual-pg-signoff-3, dual-top-signoff-2, dual-flat-3 |
+| hold, fast corner | >= 0 | partition +0.058 ns, top +0.044 ns, flat +0.072 ns | same |
+| DAC data pins, clock pins | met; within 0.1 ns | setup +3.221 ns, hold +0.117 ns; pins 0.026 ns apart | dual-flat-3 |
+| static IR drop | 1.5% per level | partition 0.06%, top 0.97%; DAC pins 9.86 and 11.67 mV | dual-pg-signoff-3, dual-top-signoff-2, dual-checks-2 |
+| latency less the delay | <= 20 cycles | 20 (D = 0, 1, 3, 33, 64, 127, 200, 254 at r = 1; 1 and 254 at r = 0.5) | bench in dual-top-signoff-2 |
+| throughput | 1 sample per cycle | 1000 per 1000 cycles | same |
+| utilization, partition | 54% | 53.4% | dual-checks-2 |
+| utilization, top | 50% of free area | 44.6% (open) | dual-checks-2 |
+| coverage, mutants | 90%, 26 of 30, 14 of 20 | 100% lines and branches; 30 of 30 and 20 of 20 at both levels | dual-top-signoff-2 |
+| scan shift | 25 MHz | four chains of 3,155 and 3,156 elements flushed | dual-checks-2 |
+| strict antenna check | clean | 0 markers at both levels | dual-antenna-1 |
+
+- **Open:** the top's utilization, 44.6% of its free area against 50%, stands in
+  `signoff/pending`: at 4:1 the DAC row beside the macro holds more than half
+  of the free area that 50% allows (specification, section 13.4; review row
+  D1). The derivative's closure and release are later work.
+- **Weaknesses:**
+  - The latency is exactly at its bound at two paths (20 cycles).
+  - The partition's setup margin at sign-off is +0.009 ns, on complex
+    multiplies that had +0.49 ns at one path.
+  - Each partition places 36,312 cells against the ceiling of 34,000, which
+    the sign-off holds to the synthesized count (31,429).
+  - The meetings of the two paths on the trajectory memory's port depend on
+    the RTL's slot timing, which the bench sees only through the outputs.
+  - The partition's routed ECO sizes weak drivers by a rule of its own,
+    because the timing repair declined to.
+  - Only the sign-off's default mutant draws were run.
+
 ## Building and testing
 
 The project needs the installed `signoff` command (the sign-off), the open
@@ -126,10 +185,11 @@ equivalence tools, which `tools/README.rst` names with the step each runs.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the CI test: `make ci` (model tests, sign-off of function and lock, both levels through placement with their floorplan checks, the partition's equivalence proof and the early constraint checks) |
+| `bash .ci/run` | the CI test: `make ci` (model tests, sign-off of function and lock, both levels through placement with their floorplan checks, the partition's equivalence proof and the early constraint checks; then the same functional checks of the dual-path derivative and its partition through placement) |
 | `make gds-pathgroup views-pathgroup` | the partition to GDS, final abstract and one timing view per corner |
 | `make gds-londrina` | the top to GDS on those views |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off of each level and the project's own checks (floorplan, scan shift, four-state reset, flat timing, DAC macro, strict antenna) |
 | `make handoff HANDOFF_RUNS="pathgroup=RUN londrina=RUN"` | the hand-off views under `build/handoff/` with a manifest of sources, checksums, commit and sign-off runs |
+| `make PATHS=2 signoff` | the same for the dual-path derivative, in `build/dual` |
 
 Runs and their records are in `runs/`; open items are in `signoff/pending`.
