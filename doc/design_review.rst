@@ -209,9 +209,9 @@ that could be shown are listed in the next table.
 ID    Failing case                              Severity  Fix or resolution                         Covered by
 ====  ========================================  ========  ========================================  ============================
 D1    The 54 % partition, a strip of 3.9 to     serious   Open. The 4:1 strip and the 54 %          top floorplan check on the
-      4.1:1 and the top at 50 % of its free               partition are kept, the input region is   derivative (measured
-      area cannot all hold. At W = 1,244.16 um            sized for the 79 % local density that     utilization), listed open
-      the DAC row beside the macro is                     routed at one path, and the top's         in the pending list
+      4.1:1 and the top at 50 % of its free               partition are kept, the input region is   derivative: 44.6 % (run
+      area cannot all hold. At W = 1,244.16 um            sized for the 79 % local density that     ``dual-checks-2``), listed
+      the DAC row beside the macro is                     routed at one path, and the top's         open in the pending list
       256,460 um^2 of free area, 56 % of the              utilization is listed open with its
       456,000 um^2 that 50 % allows, and holds            measured figure.
       about 10,000 um^2 of cells. The input

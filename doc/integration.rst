@@ -358,8 +358,11 @@ Every hop between two partitions passes with at least +4.695 ns of setup
 and +0.321 ns of hold, and a lane's slacks differ by at most 0.026 ns between
 its three placements. The one set of budgets therefore holds at all four
 placements. The tightest hop is the result lane into ``path_sum``, because
-its paths run from ``u_pg3``'s lane registers through the eight-path adder
-tree to ``path_sum``'s registers in the same cycle. The DAC row's registers
+its paths run from ``u_pg3``'s lane registers through the adder tree of all
+four path results to ``path_sum``'s registers in the same cycle. The
+dual-path derivative sums eight results, and there this hop ends at two
+registered half sums of four (Channel Specification, section 5.4), with
++0.695 ns of setup at the slow corner (run ``dual-flat-3``). The DAC row's registers
 take the clock 0.31 ns (slow) and 0.14 ns (fast) after the partitions'
 registers (section 4.1), which helps the setup of this hop and takes from
 its hold.
