@@ -221,7 +221,7 @@ D1    The 54 % partition, a strip of 3.9 to     serious   Open. The 4:1 strip an
       W <= 1,001.6 um, which gives 6.1:1.
 D2    The interface specification gave the      serious   The interface specification states the    bench at two paths
       one-path cycles only. The second sum                two-path widths and moves every relation  (latency figure, DAC word
-      stage moves every relation at the macro's           at the macro's pins by one cycle; the     checks in every run)
+      stage moves each relation at the macro's            at the macro's pins by one cycle; the     checks in every run)
       pins by one cycle, and the port widths              synchronized ready still gates the last
       double, so a bench written from it would            stage, so ``READY`` to ``VALID`` stays
       check the wrong cycles.                             three cycles.

@@ -1025,10 +1025,13 @@ same synthesis. The ceilings are twice the requirements' estimates.
 ==========================  ==============  ==============  ==============
 Level                       One path        Two paths       Ceiling
 ==========================  ==============  ==============  ==============
-``pathgroup``, each         17,363          31,429          34,000
+``pathgroup``, each         17,366          31,433          34,000
 ``londrina``, own cells     13,755          14,437          28,000
-Channel                     83,207          140,153
+Channel                     83,219          140,169
 ==========================  ==============  ==============  ==============
+
+The counts are those of the synthesis report, which includes the SRAMs and,
+at the top, the partitions and the DAC macro.
 
 The partition's cell area is 412,471 um^2 and the top's about 197,000 um^2.
 The top gains the second sum stage (84 flops, 1,352 against 1,268). The
@@ -1052,7 +1055,8 @@ floorplan are given in the next table.
 ==============================  ==============================================
 Figure                          Value
 ==============================  ==============================================
-Cells after synthesis           31,429 (960 buffers, 2,817 flops)
+Cells after synthesis           31,429 without macros (960 buffers, 2,817
+                                flops)
 Cell area A_syn                 412,471 um^2
 Scan growth A_scan              40,889 um^2
 Placed area target, x 1.10      498,697 um^2

@@ -127,7 +127,7 @@ Cells (synth, placed)   31,429, 36,312                14,381, 16,949
 Cell area               493,270 um2                   239,782 um2
 Static IR drop          0.06 %                        0.97 %
 Coverage, mutants       100 %, 100 %; 30/30, 20/20    100 %, 100 %; 30/30, 20/20
-Bench                   latency excess 20, 1000 samples per 1000 cycles
+Latency excess, rate    20 cycles, 1000 per kcycle    20 cycles, 1000 per kcycle
 ======================  ============================  ============================
 
 The partition's setup margin is small: its worst paths are complex
