@@ -226,11 +226,11 @@ D2    The interface specification gave the      serious   The interface specific
       double, so a bench written from it would            stage, so ``READY`` to ``VALID`` stays
       check the wrong cycles.                             three cycles.
 D3    Both paths of a partition share the       serious   The interface specification states the    bench cases at two paths
-      trajectory memory's one port. Enabled two           rule: each path refills only in the       with both paths at the
-      cycles apart at the largest step, both              other path's half of the frame, restart   largest step and one
-      paths get the same u_0 and advance at the           loads take free cycles, the lower path    restart time, and
-      same update, and nothing stated which               first, and a TRAJ write takes the port    trajectory packets during
-      read waits.                                         from both paths.                          both restarts
+      trajectory memory's one port. Enabled               rule: each path refills only in the       with both paths at the
+      two cycles apart at the largest step,               other path's half of the frame, restart   largest step and one
+      both paths get the same u_0 and advance             loads take free cycles, the lower path    restart time, and
+      at the same update, and nothing stated              first, and a TRAJ write takes the port    trajectory packets during
+      which read waits.                                   from both paths.                          both restarts
 D4    The top's trial count rose by 6 cells,    minor     Counted from the derivative's own         run ``dual-trial``
       yet the second sum stage needs at least             synthesis: 14,437 cells with 1,352 flops
       72 flops (4,964 um^2).                              against 13,755 and 1,268 at one path.
