@@ -17,15 +17,15 @@ The routed spine (net ``clk_spine912``) had these segments. Resistance is the
 kit's sheet resistance (0.103 ohm per square on Metal5 at 0.20 um, 0.021 ohm
 per square on TopMetal1 at 1.64 um) times the squares.
 
-=============================  ==========  ============  ===========
-Segment                        Layer       Length        Resistance
-=============================  ==========  ============  ===========
-Driver up to the channel       Metal4      11 um         6 ohm
-Channel under ``u_pg0``, east  Metal5      203 um        105 ohm
-East margin, four partitions   TopMetal1   3,334 um      43 ohm
-Step to ``u_pg1`` to ``u_pg3``  Metal5      3 x 214 um    110 ohm each
-Step to the DAC row buffer     Metal5      532 um        274 ohm
-=============================  ==========  ============  ===========
+==============================  =========  ==========  ============
+Segment                         Layer      Length      Resistance
+==============================  =========  ==========  ============
+Driver up to the channel        Metal4     11 um       6 ohm
+Channel under ``u_pg0``, east   Metal5     203 um      105 ohm
+East margin, four partitions    TopMetal1  3,334 um    43 ohm
+Step to ``u_pg1`` to ``u_pg3``  Metal5     3 x 214 um  110 ohm each
+Step to the DAC row buffer      Metal5     532 um      274 ohm
+==============================  =========  ==========  ============
 
 The extracted net held 0.60 pF and 1,134 ohm in all (slow corner, with vias).
 The driver, one ``sg13g2_buf_16``, gave a slew of 0.31 ns at its output and

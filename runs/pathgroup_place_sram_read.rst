@@ -16,9 +16,9 @@ sit between an SRAM's output and its first register. The sum was moved behind
 the read register, and the complex multiplier went back to four products,
 since the three-product form needs ``sI + sQ`` right after the SRAM.
 
-====================  ==========  ==========
-run                   WNS (ns)    TNS (ns)
-====================  ==========  ==========
-``pg-place-1``        -0.158      -0.984
-``pg-place`` (1 path, 984 um wide)   +0.611   0.000
-====================  ==========  ==========
+==================================  ==========  ==========
+run                                 WNS (ns)    TNS (ns)
+==================================  ==========  ==========
+``pg-place-1``                      -0.158      -0.984
+``pg-place`` (1 path, 984 um wide)  +0.611      0.000
+==================================  ==========  ==========
