@@ -71,6 +71,13 @@ run                     stage reached       WNS        TNS       hold      overf
 ``dual-flat-3``         flat timing         +0.010     0.000     +0.072    n/a       n/a    n/a
 ``dual-checks-2``       own checks (FAIL)   +0.010     0.000     +0.072    n/a       n/a    n/a
 ``dual-antenna-1``      strict antenna      n/a        n/a       n/a       n/a       0      n/a
+``pg-signoff-10``       sign-off (PASS)     +0.492     0.000     +0.054    0         0      274,263
+``top-signoff-10``      sign-off (PASS)     +0.271     0.000     +0.044    0         0      225,125
+``checks-10``           own checks (PASS)   +0.195     0.000     +0.064    n/a       0      n/a
+``ci-4``                CI (PASS)           n/a        n/a       n/a       n/a       n/a    n/a
+``dual-pg-signoff-4``   sign-off (PASS)     +0.009     0.000     +0.058    0         0      493,270
+``dual-top-signoff-3``  sign-off (PASS)     +0.169     0.000     +0.044    0         0      239,782
+``dual-checks-3``       own checks (FAIL)   +0.010     0.000     +0.072    n/a       n/a    n/a
 ======================  ==================  =========  ========  ========  ========  =====  =================
 
 The records are ``trial_synthesis_paths.rst``, ``pathgroup_place_sram_read.rst``,
@@ -79,7 +86,12 @@ The records are ``trial_synthesis_paths.rst``, ``pathgroup_place_sram_read.rst``
 ``upsampler_mutants.rst``, ``clock_spine.rst``, ``outline_signoff.rst``,
 ``release_rebuild.rst``, ``release_1_0.rst``, ``antenna_strict.rst`` and
 ``dual_first_pass.rst``; the ``dual-`` runs are those of the dual-path
-derivative, in ``build/dual``. Run ``checks-4``
+derivative, in ``build/dual``. Runs ``pg-signoff-10``, ``top-signoff-10`` and
+``checks-10`` are ``make signoff`` of release 1.0's default build from a clean
+clone of commit ``a8bbb24``, and ``dual-pg-signoff-4``,
+``dual-top-signoff-3`` and ``dual-checks-3`` ``make PATHS=2 signoff`` of
+commit ``e5c1190`` from a clean clone (in the DRC column of a checks row, the
+strict antenna check's markers). Run ``checks-4``
 is ``make -k`` of the project's own checks (routed floorplan checks, scan
 shift, four-state reset, flat timing and the DAC check) on the layouts of
 ``pg-signoff-4`` and ``top-signoff-3``, and runs ``checks-6`` and

@@ -171,3 +171,18 @@ release's hand-off byte for byte::
 CI in a clean clone of commit ``0f7ac09`` with an empty home folder passed in
 1,019 s (run ``ci-3``), beside the derivative's sign-offs on the same cores.
 
+After the last change of any build input, both builds ran again from clean
+clones, side by side on the same cores. ``make signoff`` of commit
+``a8bbb24`` (runs ``pg-signoff-10``, ``top-signoff-10``, ``checks-10``) exited
+0 in 4,402 s: SIGNOFF PASS at both levels with the ``record`` check (19 and 20
+items), every own check passing with the figures of ``checks-7``, and both
+GDS equal to the hand-off's SHA-256 above. CI of the same commit passed in
+1,035 s (run ``ci-4``). ``make PATHS=2 signoff`` of commit ``e5c1190`` gave a
+partition GDS equal byte for byte to that of the working build, and
+SIGNOFF PASS at both derivative levels with every recorded figure equal
+(runs ``dual-pg-signoff-4``, ``dual-top-signoff-3``). Its own checks (run
+``dual-checks-3``) gave the figures of ``dual-checks-2``: the top's
+utilization fails at 44.6 %, and the partition's floorplan, the scan shift,
+the reset simulation, flat timing (+0.010 and +0.072 ns) and the DAC check
+pass.
+

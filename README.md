@@ -21,8 +21,8 @@ clean checkout by `make signoff` (runs `pg-signoff-7`, `top-signoff-7` and
 `checks-7`, 24 December 2026), on the RTL frozen at commit `bcddf78`. Later
 commits add the dual-path derivative beside it (section below) and change
 documents, run records and the own checks; a clean `make signoff` of commit
-`d2289cb` gave the same GDS at both levels byte for byte and every recorded
-figure (runs `pg-signoff-9`, `top-signoff-9`, `checks-9`).
+`a8bbb24` gave the same GDS at both levels byte for byte and every recorded
+figure (runs `pg-signoff-10`, `top-signoff-10`, `checks-10`).
 
 - **Signed off:** `make signoff` from a clean checkout gives SIGNOFF PASS at
   both levels, the partition `pathgroup` (29 checks) and the top `londrina` (30 checks,
@@ -104,6 +104,7 @@ and the sign-off's release run of each level. The record is
 | antenna-strict-1 | strict antenna check of both merged GDS | 0 markers |
 | ci-1.0 | `HOME= bash .ci/run` in a clean clone | PASS, 510 s |
 | ci-3 | the same at commit `0f7ac09`, which adds the derivative's checks | PASS, 1,019 s beside other runs |
+| ci-4 | the same at commit `a8bbb24` | PASS, 1,035 s beside other runs |
 
 Every figure of both sign-offs equalled its recorded figure (the `record`
 check). After the derivative's build settings, the two-stage sum above four
@@ -111,7 +112,10 @@ terms and the top grid's tie corridors went in, a clone of commit `d2289cb`
 with an empty build folder ran `make signoff` again: SIGNOFF PASS at both
 levels with the `record` check, all own checks passing, and both GDS equal to
 the hand-off's by SHA-256 (runs `pg-signoff-9`, `top-signoff-9`, `checks-9`,
-`antenna-strict-3`; record `runs/dual_first_pass.rst`). The lock check reads not applicable in a clone outside the project's
+`antenna-strict-3`; record `runs/dual_first_pass.rst`). The same held for a
+clean `make signoff` of commit `a8bbb24`, after the last change of a build
+input (runs `pg-signoff-10`, `top-signoff-10`, `checks-10`, 4,402 s beside
+other runs). The lock check reads not applicable in a clone outside the project's
 working tree; `signoff lock` passes in it.
 
 - **Closed:** timing at both levels and flat, in both modes at both corners;
@@ -136,7 +140,10 @@ default build and rebuilds unchanged (section Release 1.0).
 - **Status:** first full pass done, not signed off. Figures are from runs
   `dual-pg-signoff-3`, `dual-top-signoff-2` and `dual-checks-2` on the
   layouts that commit `f54d7e8` builds (record `runs/dual_first_pass.rst`).
-  Both levels give SIGNOFF PASS; the top's utilization check fails.
+  Both levels give SIGNOFF PASS; the top's utilization check fails. A clean
+  `make PATHS=2 signoff` of commit `e5c1190` rebuilt the same partition GDS
+  and passed both sign-offs with every recorded figure (runs
+  `dual-pg-signoff-4`, `dual-top-signoff-3`).
 - **RTL freeze:** commit `3aba3b4` (the path sum in two registered halves
   above four terms, the only RTL change for the derivative).
 - **Outlines:** partition 1,244.16 x 1,107.54 um (1,377,957 um2), strip
