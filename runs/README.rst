@@ -77,7 +77,7 @@ run                     stage reached       WNS        TNS       hold      overf
 ``ci-4``                CI (PASS)           n/a        n/a       n/a       n/a       n/a    n/a
 ``dual-pg-signoff-4``   sign-off (PASS)     +0.009     0.000     +0.058    0         0      493,270
 ``dual-top-signoff-3``  sign-off (PASS)     +0.169     0.000     +0.044    0         0      239,782
-``dual-checks-3``       own checks (FAIL)   +0.010     0.000     +0.072    n/a       n/a    n/a
+``dual-checks-3``       own checks (FAIL)   +0.010     0.000     +0.072    n/a       0      n/a
 ======================  ==================  =========  ========  ========  ========  =====  =================
 
 The records are ``trial_synthesis_paths.rst``, ``pathgroup_place_sram_read.rst``,

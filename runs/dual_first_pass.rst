@@ -183,6 +183,8 @@ SIGNOFF PASS at both derivative levels with every recorded figure equal
 (runs ``dual-pg-signoff-4``, ``dual-top-signoff-3``). Its own checks (run
 ``dual-checks-3``) gave the figures of ``dual-checks-2``: the top's
 utilization fails at 44.6 %, and the partition's floorplan, the scan shift,
-the reset simulation, flat timing (+0.010 and +0.072 ns) and the DAC check
-pass.
+the reset simulation, flat timing (+0.010 and +0.072 ns), the DAC check and
+the strict antenna check (0 markers at both levels) pass. The whole target
+took 7,126 s beside the release rebuild and exited 2 on the utilization
+check alone.
 
