@@ -27,3 +27,10 @@ ir_drop_pct = 1.5                    # half of the 3% per rail; the top takes th
 [routing]
 top_layer        = "Metal5"
 top_supply_layer = "TopMetal1"
+
+# ---- goals ------------------------------------------------------------------
+[[goal]]
+figure = "die_area_um2"              # outline at 54% of the placeable area at two paths:
+max    = 1383000                     # 498,697 um2 placed target / 0.54 + 435,302 um2 of
+                                     # SRAM keep-out, 291 rows in a 1,244.16 x 1,107.54 um die
+                                     # (1,377,957 um2), one row spare
