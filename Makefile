@@ -9,7 +9,9 @@ SHELL        := /bin/bash
 # ---- build setting -------------------------------------------------------------
 # PATHS selects the paths per partition. The default build is release 1.0 at
 # one path; PATHS=2 builds the dual-path derivative into a folder of its own,
-# with its own sign-off levels and floorplan settings.
+# with its own sign-off levels and floorplan settings. Its partition repairs
+# setup with a margin for the sign-off's extraction, and both of its levels
+# get a timing repair on the routed database.
 PATHS        ?= 1
 ifeq ($(PATHS),1)
 BUILD        := build
@@ -18,7 +20,9 @@ PACKAGE      := rtl/common/londrina_pkg.sv
 PG_WIDTH     := 984.0
 PG_PAIR      := trajectory coefficient
 PG_ECO       := 0
+PG_MARGIN    := 0.05
 TOP_ROWS     := 73
+TOP_ECO      := 0
 else ifeq ($(PATHS),2)
 BUILD        := build/dual
 LEVEL_SUFFIX := _dual
@@ -26,8 +30,10 @@ PACKAGE      := rtl/dual/londrina_pkg.sv
 PG_WIDTH     := 1244.16
 PG_PAIR      := coefficient trajectory
 PG_ECO       := 1
+PG_MARGIN    := 0.20
 PG_PLACED    := --placed-target 0.517
-TOP_ROWS     := 59
+TOP_ROWS     := 49
+TOP_ECO      := 1
 else
 $(error PATHS=$(PATHS): the channel is built with 1 or 2 paths per partition)
 endif
@@ -40,8 +46,10 @@ SRAM_DIR               := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAMS                  := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist \
                           RM_IHPSG13_1P_256x16_c2_bm_bist
 
-# The platform's own copy of a memory view wins over the kit's.
-sram_view = $(firstword $(wildcard $(PLATFORM_DIR)/$(2)/$(1)$(3)) $(SRAM_DIR)/$(2)/$(1)$(3))
+# Memory views come from the kit, as sign-off takes them. The platform's copy
+# of the 256x64 Liberty views gives the read-data pins a capacitance limit of
+# 6.4e-14 pF for the kit's 0.064, under which the repairs size no driver there.
+sram_view = $(SRAM_DIR)/$(2)/$(1)$(3)
 
 export TECH_LEF        := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 export CELL_LEF        := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
@@ -56,7 +64,7 @@ PG_RTL        ?= $(patsubst rtl/common/londrina_pkg.sv,$(PACKAGE),$(sort $(wildc
                  $(sort $(wildcard rtl/pathgroup/*.sv))
 PG_SDC        ?= constraints/pathgroup_func.sdc
 PG_ENV        := DESIGN=pathgroup RESULTS_DIR=$(PG) SDC_FILE=$(PG_SDC) PARTITION_WIDTH=$(PG_WIDTH) \
-                 LOWER_PAIR="$(PG_PAIR)"
+                 LOWER_PAIR="$(PG_PAIR)" SETUP_MARGIN=$(PG_MARGIN)
 FLOW_SETTINGS := flow/common/settings.tcl
 STAGE_COMMON  := $(FLOW_SETTINGS) tools/tools.mk $(PG_SDC)
 

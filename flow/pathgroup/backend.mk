@@ -17,26 +17,26 @@ BACKEND_COMMON := $(STAGE_COMMON) flow/pathgroup/corners.tcl flow/pathgroup/back
 
 # ---- clock tree --------------------------------------------------------------
 $(PG)/6_cts.md5: $(PG)/5_place.odb FORCE
-	$(call stamp,$< $(BACKEND_COMMON) flow/pathgroup/cts.tcl,$(MACRO_LIBS_FAST))
+	$(call stamp,$< $(BACKEND_COMMON) flow/pathgroup/cts.tcl,$(MACRO_LIBS_FAST) setup margin $(PG_MARGIN))
 
 $(PG)/6_cts.odb: $(PG)/6_cts.md5
 	$(call run_stage,6_cts,$(PIN_CORES) $(LAYOUT_RUN) flow/pathgroup/cts.tcl)
 
 # ---- routing -----------------------------------------------------------------
 $(PG)/7_route.md5: $(PG)/6_cts.odb FORCE
-	$(call stamp,$< $(BACKEND_COMMON) flow/pathgroup/route.tcl)
+	$(call stamp,$< $(BACKEND_COMMON) flow/pathgroup/route.tcl,setup margin $(PG_MARGIN))
 
 $(PG)/7_route.odb $(PG)/final.def $(PG)/final.v $(PG)/final_power.v &: $(PG)/7_route.md5
 	$(call run_stage,7_route,$(PIN_CORES) $(LAYOUT_RUN) flow/pathgroup/route.tcl)
 
 # ---- routed ECO ---------------------------------------------------------------
-# A build that sets PG_ECO resizes drivers on the routed partition and routes
+# A build that sets PG_ECO repairs timing on the routed partition and routes
 # the touched nets again; its final netlist and DEF then come from that stage.
 ifeq ($(PG_ECO),1)
 PG_ROUTED := 8_eco
 
 $(PG)/8_eco.md5: $(PG)/7_route.odb FORCE
-	$(call stamp,$< $(BACKEND_COMMON) flow/pathgroup/eco.tcl)
+	$(call stamp,$< $(BACKEND_COMMON) flow/pathgroup/eco.tcl,setup margin $(PG_MARGIN))
 
 $(PG)/8_eco.odb: $(PG)/8_eco.md5
 	$(call run_stage,8_eco,$(PIN_CORES) $(LAYOUT_RUN) flow/pathgroup/eco.tcl)

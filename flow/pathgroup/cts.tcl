@@ -48,7 +48,7 @@ read_clocked_constraints
 estimate_parasitics -placement
 report_stage cts_built
 
-repair_timing -setup -setup_margin 0.05
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold  -hold_margin  0.05
 detailed_placement
 check_placement -verbose

@@ -15,49 +15,23 @@ foreach corner {slow fast} {
 report_stage eco_before
 
 # ---- repair ------------------------------------------------------------------
-# The router can lengthen a net well past its global route, and the repair on
-# global routes sized its driver for the shorter wire. A driver on a path
-# within 0.25 ns of failing (the sign-off's extraction read up to 0.17 ns worse
-# than the flow's on this partition) whose output slew is over 0.5 ns at the
-# slow corner takes the strongest size of its function, up to 8. Only drivers change, so no net gains a cell,
-# and cells that move or change lose their wires for the incremental route.
+# The router lengthens some nets well past their global routes, and the repair
+# on global routes sized their drivers for the shorter wires. The repair now
+# runs again on the routed parasitics. Its margin covers the sign-off's
+# extraction, which reads up to 0.17 ns worse than the flow's here: at 0.05 ns
+# it left alone paths that the sign-off then passed by 9 ps.
+# Cells that move or change lose their wires for the incremental route.
 set before [dict create]
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-set weak {}
-foreach cell [get_cells *] {
-    if {![regexp {^(sg13g2_[a-z0-9]+)_([0-9]+)$} [get_property $cell ref_name] -> function size]} {
-        continue
-    }
-    foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
-        if {[get_property $pin slack_max] < 0.25 && [get_property $pin slew_max] > 0.5} {
-            lappend weak [list [get_full_name $cell] $function $size]
-        }
-    }
-}
-
+set setup_margin $::env(SETUP_MARGIN)
 remove_fillers
 global_route -start_incremental
-
-# The same long nets can carry more than their driver's capacitance limit.
 repair_design -slew_margin 10 -cap_margin 10
-
-foreach item [lsort -unique $weak] {
-    lassign $item name function size
-    set stronger $size
-    foreach lib_cell [get_lib_cells ${function}_*] {
-        regexp {_([0-9]+)$} [get_name $lib_cell] -> candidate
-        if {$candidate > $stronger && $candidate <= 8 && [lsearch -glob $excluded_cells ${function}_$candidate] < 0} {
-            set stronger $candidate
-        }
-    }
-    if {$stronger > $size} {
-        replace_cell $name ${function}_$stronger
-        puts "eco: $name ${function}_$size -> ${function}_$stronger"
-    }
-}
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold  -hold_margin  0.05
 detailed_placement
 
 set touched {}

@@ -47,7 +47,7 @@ report_stage groute_first
 # ---- repair on global routes -------------------------------------------------
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.05
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold  -hold_margin  0.05
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
