@@ -8,7 +8,7 @@
 DAC_CHECK_IR  ?= $(BUILD)/signoff/londrina/ir
 DAC_CHECK_DIR := $(BUILD)/dac_check
 
-check-dac: $(TOP)/final.def
+check-dac: $(TOP)/final.def $(TOP)/$(TOP_ROUTED).odb
 	@mkdir -p $(DAC_CHECK_DIR)
 	python3 scripts/check_dac_macro.py $(TOP)/final.def --tech-lef $(TECH_LEF) \
 	    $(foreach lef,$(CELL_LEF) $(TOP_MACRO_LEFS),--lef $(lef)) --ir $(DAC_CHECK_IR) \

@@ -19,7 +19,7 @@ FLAT_LIBS_FAST  = $(CELL_LIB_FAST) $(MACRO_LIBS_FAST) $(DAC_LIB_FAST)
 flat-timing:
 	python3 scripts/flat_timing.py --top londrina --out $(FLAT_OUT) --signoff $(BUILD)/signoff \
 	    --threads $(FLAT_THREADS) $(if $(FLAT_PERIOD),--period $(FLAT_PERIOD)) \
-	    --level name=londrina,def=$(TOP)/final.def,spef=$(TOP)/9_route.spef,netlist=$(TOP)/final.v \
+	    --level name=londrina,def=$(TOP)/final.def,spef=$(TOP)/$(TOP_ROUTED).spef,netlist=$(TOP)/final.v \
 	    --level name=pathgroup,def=$(PG)/final.def,spef=$(PG)/$(PG_ROUTED).spef \
 	    --corner slow_1p08V_125C slow "$(FLAT_LIBS_SLOW)" \
 	    --corner fast_1p32V_m40C fast "$(FLAT_LIBS_FAST)" \

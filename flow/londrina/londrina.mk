@@ -116,11 +116,27 @@ $(TOP)/9_route.md5: $(TOP)/8_groute.odb FORCE
 $(TOP)/9_route.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final_power.v &: $(TOP)/9_route.md5
 	$(call top_stage,9_route,$(TOP_CORES) $(LAYOUT_RUN) $(TOP_FLOW)/route.tcl)
 
+# ---- routed ECO --------------------------------------------------------------
+# A build that sets TOP_ECO repairs timing on the routed top and routes the
+# touched nets again; its final netlist, DEF and extraction then come from
+# that stage.
+ifeq ($(TOP_ECO),1)
+TOP_ROUTED     := 10_eco
+
+$(TOP)/10_eco.md5: $(TOP)/9_route.odb FORCE
+	$(call stamp,$< $(TOP_BACKEND) $(TOP_FLOW)/eco.tcl)
+
+$(TOP)/10_eco.odb: $(TOP)/10_eco.md5
+	$(call top_stage,10_eco,$(TOP_CORES) $(LAYOUT_RUN) $(TOP_FLOW)/eco.tcl)
+else
+TOP_ROUTED     := 9_route
+endif
+
 # ---- extracted timing by mode ------------------------------------------------
 TOP_MODES      := func shift
 
-$(TOP)/reports/timing_%.rpt: $(TOP)/9_route.odb $(TOP_FLOW)/timing.tcl constraints/londrina_%.sdc
-	$(call top_stage,timing_$*,MODE=$* SDC_FILE=constraints/londrina_$*.sdc $(TOP_CORES) $(LAYOUT_RUN) \
+$(TOP)/reports/timing_%.rpt: $(TOP)/$(TOP_ROUTED).odb $(TOP_FLOW)/timing.tcl constraints/londrina_%.sdc
+	$(call top_stage,timing_$*,MODE=$* ROUTED_STAGE=$(TOP_ROUTED) SDC_FILE=constraints/londrina_$*.sdc $(TOP_CORES) $(LAYOUT_RUN) \
 	    $(TOP_FLOW)/timing.tcl)
 
 timing-londrina: $(foreach mode,$(TOP_MODES),$(TOP)/reports/timing_$(mode).rpt)
@@ -133,13 +149,13 @@ timing-londrina: $(foreach mode,$(TOP_MODES),$(TOP)/reports/timing_$(mode).rpt)
 TOP_CELL_GDS   := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
 TOP_SRAM_GDS   := $(foreach m,$(SRAMS),$(call sram_view,$(m),gds,.gds))
 
-$(TOP)/final.gds: $(TOP)/final.def $(PG_GDS) $(TOP_FLOW)/merge_gds.py
+$(TOP)/final.gds: $(TOP)/final.def $(TOP)/$(TOP_ROUTED).odb $(PG_GDS) $(TOP_FLOW)/merge_gds.py
 	$(call top_stage,gds,python3 $(TOP_FLOW)/merge_gds.py --def $< --gds $@ \
 	    --tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map \
 	    $(foreach lef,$(TECH_LEF) $(CELL_LEF) $(TOP_MACRO_LEFS),--lef $(lef)) \
 	    $(foreach gds,$(TOP_CELL_GDS) $(TOP_SRAM_GDS) $(PG_GDS),--cells $(gds)) --black-box dacser)
 
-$(TOP)/routed.png: $(TOP)/final.def $(TOP_FLOW)/picture.tcl
+$(TOP)/routed.png: $(TOP)/final.def $(TOP)/$(TOP_ROUTED).odb $(TOP_FLOW)/picture.tcl
 	$(call top_stage,routed_picture,DEF_FILE=$< IMAGE_FILE=$@ SHOW_WIRES=1 QT_QPA_PLATFORM=offscreen \
 	    openroad -gui -exit $(TOP_FLOW)/picture.tcl)
 
@@ -148,7 +164,7 @@ signoff-londrina: $(TOP)/final.gds $(TOP)/final.def $(TOP)/synth.v
 
 cts-londrina:       $(TOP)/7_cts.odb
 groute-londrina:    $(TOP)/8_groute.odb
-route-londrina:     $(TOP)/9_route.odb
+route-londrina:     $(TOP)/$(TOP_ROUTED).odb
 gds-londrina:       $(TOP)/final.gds $(TOP)/routed.png
 
 .PHONY: cts-londrina groute-londrina route-londrina gds-londrina signoff-londrina
@@ -173,7 +189,7 @@ check-floorplan-londrina: $(TOP)/6_stitch.odb
 	python3 scripts/check_top_floorplan.py --stage placed $(TOP)/6_stitch.def --settings $(TOP_FLOW)/settings.tcl \
 	    --limits signoff/$(TOP_LEVEL).limits.toml $(foreach lef,$(CELL_LEF) $(TOP_MACRO_LEFS),--lef $(lef))
 
-check-floorplan-londrina-routed: $(TOP)/final.def
+check-floorplan-londrina-routed: $(TOP)/final.def $(TOP)/$(TOP_ROUTED).odb
 	python3 scripts/check_top_floorplan.py --stage routed $(TOP)/final.def --settings $(TOP_FLOW)/settings.tcl \
 	    --limits signoff/$(TOP_LEVEL).limits.toml $(foreach lef,$(CELL_LEF) $(TOP_MACRO_LEFS),--lef $(lef))
 

@@ -6,10 +6,11 @@ source [file join [file dirname [info script]] corners.tcl]
 
 set mode $::env(MODE)
 
-load_corners 9_route
+set routed $::env(ROUTED_STAGE)
+load_corners $routed
 read_clocked_constraints
 foreach corner {slow fast} {
-  read_spef -corner $corner $results/9_route.spef
+  read_spef -corner $corner $results/$routed.spef
 }
 
 set file $reports/timing_$mode.rpt
