@@ -91,7 +91,7 @@ set row_height [expr {[$site getHeight] / double($dbu)}]
 # (256,460 um2) holds about 19,000 um2 of cells, so the equation above would
 # need the input region about 97% full. The build passes 49 rows there, the
 # densest input region that routed clean and met timing after the routed
-# repair (run dual-top-route-6): about 95% of it is cells after repair, and
+# repair (run dual-top-route-6): about 94% of it is cells after repair, and
 # the top fills about 49% of its free area. At 48 rows the router detoured
 # Farrow nets that the repair could not mend (run dual-top-route-7).
 set channel    15.0
