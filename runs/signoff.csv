@@ -22,19 +22,19 @@ londrina_dual,bench_latency_excess_cycles,20
 londrina_dual,bench_samples_per_kcycle,1000
 londrina_dual,bench_steady_from_ns,56598
 londrina_dual,bench_steady_to_ns,66240.6
-londrina_dual,cell_area_um2,239782
-londrina_dual,core_area_um2,6.2784e+06
-londrina_dual,die_area_um2,6.2784e+06
+londrina_dual,cell_area_um2,239374
+londrina_dual,core_area_um2,6.19375e+06
+londrina_dual,die_area_um2,6.19375e+06
 londrina_dual,excepted_endpoints,4
 londrina_dual,exceptions,6
-londrina_dual,hold_slack_ns,0.043538
+londrina_dual,hold_slack_ns,0.056329
 londrina_dual,max_delays_ns,7.272
 londrina_dual,period_ns,7.272
-londrina_dual,power_mw,191.471
-londrina_dual,setup_slack_ns,0.169027
-londrina_dual,synth_cells,14381
+londrina_dual,power_mw,191.132
+londrina_dual,setup_slack_ns,0.25167
+londrina_dual,synth_cells,14373
 londrina_dual,timed_endpoints,11461
-londrina_dual,wire_length_um,658263
+londrina_dual,wire_length_um,683139
 pathgroup,bench_cycles,10004
 pathgroup,bench_latency_excess_cycles,19
 pathgroup,bench_samples_per_kcycle,1000
@@ -57,15 +57,15 @@ pathgroup_dual,bench_latency_excess_cycles,20
 pathgroup_dual,bench_samples_per_kcycle,1000
 pathgroup_dual,bench_steady_from_ns,56598
 pathgroup_dual,bench_steady_to_ns,66240.6
-pathgroup_dual,cell_area_um2,493270
-pathgroup_dual,core_area_um2,1.36327e+06
-pathgroup_dual,die_area_um2,1.37796e+06
+pathgroup_dual,cell_area_um2,489095
+pathgroup_dual,core_area_um2,1.3539e+06
+pathgroup_dual,die_area_um2,1.36855e+06
 pathgroup_dual,excepted_endpoints,0
 pathgroup_dual,exceptions,2
-pathgroup_dual,hold_slack_ns,0.05758
+pathgroup_dual,hold_slack_ns,0.053844
 pathgroup_dual,period_ns,7.272
-pathgroup_dual,power_mw,37.9112
-pathgroup_dual,setup_slack_ns,0.00867
-pathgroup_dual,synth_cells,31429
+pathgroup_dual,power_mw,37.7666
+pathgroup_dual,setup_slack_ns,0.310983
+pathgroup_dual,synth_cells,31099
 pathgroup_dual,timed_endpoints,20966
-pathgroup_dual,wire_length_um,1.88947e+06
+pathgroup_dual,wire_length_um,1.81685e+06
