@@ -208,14 +208,14 @@ that could be shown are listed in the next table.
 ====  ========================================  ========  ========================================  ============================
 ID    Failing case                              Severity  Fix or resolution                         Covered by
 ====  ========================================  ========  ========================================  ============================
-D1    The 54 % partition, a strip of 3.9 to     serious   Open. The 4:1 strip and the 54 %          top floorplan check on the
-      4.1:1 and the top at 50 % of its free               partition are kept, the input region is   derivative: 44.6 % (run
-      area cannot all hold. At W = 1,244.16 um            sized for the 79 % local density that     ``dual-checks-2``), listed
-      the DAC row beside the macro is                     routed at one path, and the top's         open in the pending list
-      256,460 um^2 of free area, 56 % of the              utilization is listed open with its
-      456,000 um^2 that 50 % allows, and holds            measured figure.
-      about 10,000 um^2 of cells. The input
-      region at 50 % would carry 218,000 um^2
+D1    The 54 % partition, a strip of 3.9 to     serious   Open. Three outlines were worked through  top floorplan check on the
+      4.1:1 and the top at 50 % of its free               (Channel Specification, section 13.4).    derivative: 44.6 % at first
+      area cannot all hold. At W = 1,244.16 um            The input region is packed to 49 rows,    (run ``dual-checks-2``),
+      the DAC row beside the macro is                     94 % of it cells, the densest that        48.8 % at 49 rows (run
+      256,460 um^2 of free area, 56 % of the              routed and closed, and the top is at      ``dual-top-route-9``)
+      456,000 um^2 that 50 % allows, and holds            48.8 %. 50 % needs the input region
+      about 10,000 um^2 of cells. The input               full. The row stays open in the pending
+      region at 50 % would carry 218,000 um^2             list.
       on 199,540 um^2 (109 %). 50 % with a
       routable input region needs
       W <= 1,001.6 um, which gives 6.1:1.

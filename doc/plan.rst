@@ -1049,21 +1049,25 @@ coefficient memory with its pin edge up, because its 64-bit read data feed
 512 window registers that the placer puts in the band between the pairs,
 beside the upsampler (run ``dual-pg-route-2``). The 256x64 macro is 784.48 um
 wide, so the column with its east halo takes 804.5 um and the keep-out is
-435,302 um^2. The figures of the first
-floorplan are given in the next table.
+435,302 um^2. The figures of the floorplan are given in the next table.
+They come from the synthesis against the kit's views of the memories, whose
+256x64 read-data pins carry a capacitance limit of 0.064 pF (the flow's
+platform copy states 6.4e-14 pF, under which synthesis gave 326 more cells
+and the routed repair sized no driver behind those pins; run
+``dual-pg-route-6``).
 
 ==============================  ==============================================
 Figure                          Value
 ==============================  ==============================================
-Cells after synthesis           31,429 without macros (960 buffers, 2,817
+Cells after synthesis           31,103 without macros (876 buffers, 2,817
                                 flops)
-Cell area A_syn                 412,471 um^2
+Cell area A_syn                 409,301 um^2
 Scan growth A_scan              40,889 um^2
-Placed area target, x 1.10      498,697 um^2
-Placeable area, at 54 %         923,512 um^2
+Placed area target, x 1.10      495,210 um^2
+Placeable area, at 54 %         917,056 um^2
 Keep-out A_keep                 435,302 um^2
-Core                            1,239.36 x 1,099.98 um (291 rows)
-Die                             1,244.16 x 1,107.54 um (1,377,957 um^2)
+Core                            1,239.36 x 1,092.42 um (289 rows)
+Die                             1,244.16 x 1,099.98 um (1,368,551 um^2)
 ==============================  ==============================================
 
 The east column is 434.88 um wide inside the core. The lanes need 345
@@ -1076,39 +1080,88 @@ on each, at 0.96 um, so 339 um of that edge.
 The strip's height is the input region, the four partitions, five 15 um
 channels and the DAC row:
 
-  H = H_in + 4 x 1,107.54 + 75 + 315 um
+  H = H_in + 4 x 1,099.98 + 75 + 315 um
 
 At W = 1,244.16 um the DAC row's free area beside the macro and its halo is
-F_dac = (W - 430) x 315 = 256,460 um^2. The top's own cells after scan, tree
-and repair are estimated at C = 228,000 um^2 from release 1.0's 225,125 um^2
-and the path sum's second stage. At 50 % of the top's free area the input
-region would be
+F_dac = (W - 430) x 315 = 256,460 um^2. The DAC row holds the path sum and
+the DAC interface, about 19,000 um^2 of cells after scan, tree and repair, so
+the input region carries the rest of the top's cells C. The top's
+utilization U and the input region's own density d are
 
-  H_in = (2C - F_dac) / W = 160.4 um
+  U = C / (W x H_in + F_dac),    d = (C - 19,000 um^2) / (W x H_in)
 
-and would carry about 218,000 um^2 of cells on 199,540 um^2, which cannot be
-placed. The DAC row alone is more than half the free area that the 50 %
+and U = 50 % needs W x H_in = 2C - F_dac. With C = 239,374 um^2 (run
+``dual-top-route-9``) that is 222,288 um^2 for 220,374 um^2 of cells, so
+d = 99 %. The DAC row alone is more than half the free area that the 50 %
 target allows, because the 256x64 macro widens the strip by 260 um while the
-top's own logic stays as it is. A strip narrow enough for 50 % with a
-routable input region (79 % local density, as routed at one path) is at most
-1,001.6 um wide, which gives a partition 1,372 um tall, a strip of 6.1:1 and
-an east column too narrow for the lanes' pins. The 4:1 outline and the 54 %
-partition are therefore kept, and the top's 50 % is not met at two paths. The
-input region is sized for the local density that release 1.0 routed, 79 %:
+top's own logic stays as it is. Three outlines were worked through, each with
+the 54 % partition and a strip of about 4:1, as the next table shows.
 
-  H_in = (C - 10,000 um^2) / (0.79 W) = 221.8 um, so 59 rows (223.02 um)
+=========================  ======  =========  ===========  =====  ======
+Outline                    Rows    H_in       Strip        d      U
+=========================  ======  =========  ===========  =====  ======
+(a) release 1.0's 79 %     59      226.14 um  4.06:1       78 %   44.6 %
+(b) densest that closes    49      188.34 um  4.00:1       94 %   48.8 %
+(c) input region full      --      177 um     3.99:1       100 %  50.2 %
+=========================  ======  =========  ===========  =====  ======
 
-and, as at one path, the die is rounded up to whole rows and the remainder
-lies below the first channel. The input region is 226.14 um tall, the strip
-1,244.16 x 5,046.30 um (4.06:1, 2,592 sites wide) and the free area
-537,815 um^2, so the top is at about 43 %. Its utilization is listed open
-with its measured figure.
+Outline (a) sized the input region for the density that release 1.0 routed,
+and its top routed and signed off at 44.6 % (runs ``dual-top-signoff-2`` and
+``dual-checks-2``, with the first partition, 1,107.54 um tall).
+
+Outline (b) is the densest input region that placed, routed and met timing.
+Input regions of 55 down to 48 rows placed and global-routed with no overflow
+and with setup slack of +0.49 to +0.71 ns on global routes; the tightest
+global-route cell, in the Farrow multipliers, rose from 103 % of what detailed
+routing can fill at 55 rows to 109 % at 48. At 50 rows one Metal2 spacing
+fault stayed at a pin of ``u_pg3`` after the router's second pass, and at 48
+rows the router detoured Farrow nets whose drivers the routed repair could not
+size (setup -0.08 ns in the flow, 49.7 %). At 49 rows the top routed with no
+fault and closed after the routed repair (run ``dual-top-route-6``). This is
+the derivative's outline: 1,244.16 x 4,978.26 um, a die area of
+6,193,752 um^2 under the limit's goal of 6,245,000 um^2.
+
+Outline (c) is the upper bound. The next table gives each unit of the top,
+synthesized alone for area, and whether it could stand in the DAC row.
+
+==============  ============  ==================================================
+Unit            Cell area     In the DAC row
+==============  ============  ==================================================
+``link_rx``     1,794 um^2    No. It takes the pins' 3.3 ns input delay, and
+                              the DAC row is 4.7 mm from the pins.
+``pkt_decoder`` 10,002 um^2   Only with two new lanes through every partition,
+                              since the channels hold no cells and only four
+                              nets cross a partition: the byte stream (10 bits)
+                              up, and the writes and the ratio (about 75 bits)
+                              down. A write then reaches its partition 8 cycles
+                              later and the ratio reaches the resampler 8 cycles
+                              later, which moves the step at which a ratio
+                              change applies against the samples. The samples'
+                              latency stays at 20 cycles.
+``resampler``   167,432 um^2  No. Its output enters ``u_pg0`` at the bottom;
+                              from the DAC row it needs four more hops, 24
+                              cycles against the bound of 20 that the
+                              derivative reaches.
+``status``      113 um^2      No. It reads the status lane at the bottom edge.
+``path_sum``,   15,226 um^2   Already there.
+``dac_if``
+==============  ============  ==================================================
+
+Only the packet decoder could move, which would take about 4 % of C out of
+the input region for two lanes of about 85 bits through every partition, and
+50 % would still need d = 95 %. With every input density up to 100 %, the
+utilization is highest with the input region full: H_in = 177 um, a strip of
+3.99:1 and U = C / (C - 19,000 + F_dac) = 50.2 %. At 3.9:1 the input region
+would be 62 um tall, too small for its cells, and at 4.1:1 it is 311 um and
+U = 37.2 %. The 50 % target is therefore reached only with an input region
+that is completely full, which no placement routes, so outline (b) stands and
+the top's utilization is listed open with its measured figure.
 
 13.5 Clock, scan and power
 --------------------------
 
 The clock spine keeps the design of section 8.1. It is about 4.5 mm of
-TopMetal1 (about 58 ohm) over four partitions 1,107.54 um tall, with no delay
+TopMetal1 (about 58 ohm) over four partitions 1,099.98 um tall, with no delay
 branch, and the four partition clock pins must take the clock within 0.1 ns
 of each other at both corners and in both modes. Each partition's eight
 chains hold about 352 flops each, so a top chain holds about 3,150, which
@@ -1133,20 +1186,22 @@ D = 0, 1, 3, 33, 64, 127, 200 and 254 at r = 1, and 1 and 254 at r = 0.5.
 --------------
 
 The derivative's outlines follow from the equations of sections 13.3 and 13.4
-and are given in the next table, for the limits of both levels.
+and are given in the next table. Both lie under the die-area goals of the
+derivative's limits, 1,383,000 um^2 for the partition and 6,245,000 um^2 for
+the top.
 
 ==================  ======================  ==================  ===================
 Level               Outline                 Die area            Derivation
 ==================  ======================  ==================  ===================
-``pathgroup_dual``  1,244.16 x 1,107.54 um  1,377,957 um^2      54 % of the
+``pathgroup_dual``  1,244.16 x 1,099.98 um  1,368,551 um^2      54 % of the
                                                                 placeable area,
-                                                                291 rows, 2,592
+                                                                289 rows, 2,592
                                                                 sites
-``londrina_dual``   1,244.16 x 5,046.30 um  6,278,405 um^2      four partitions,
+``londrina_dual``   1,244.16 x 4,978.26 um  6,193,752 um^2      four partitions,
                                                                 five 15 um
                                                                 channels, the
                                                                 315 um DAC row and
-                                                                a 226.14 um input
-                                                                region (4.06:1)
+                                                                a 188.34 um input
+                                                                region (4.00:1)
 ==================  ======================  ==================  ===================
 

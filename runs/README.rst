@@ -78,15 +78,33 @@ run                     stage reached       WNS        TNS       hold      overf
 ``dual-pg-signoff-4``   sign-off (PASS)     +0.009     0.000     +0.058    0         0      493,270
 ``dual-top-signoff-3``  sign-off (PASS)     +0.169     0.000     +0.044    0         0      239,782
 ``dual-checks-3``       own checks (FAIL)   +0.010     0.000     +0.072    n/a       0      n/a
+``dual-pg-route-5``     routed ECO          -0.138     -0.257    +0.095    0         0      n/a
+``dual-pg-route-6``     routed ECO          +0.407     0.000     +0.085    0         0      489,095
+``dual-pg-signoff-6``   sign-off (PASS)     +0.311     0.000     +0.054    0         0      489,095
+``dual-top-rows-55``    global route        +0.707     0.000     +0.054    0         n/a    243,126
+``dual-top-rows-52``    routing             +0.127     0.000     +0.067    0         0      240,292
+``dual-top-rows-50``    routing             -0.076     -0.076    +0.039    0         0      245,886
+``dual-top-rows-49``    global route        +0.491     0.000     +0.050    0         n/a    243,108
+``dual-top-route-4``    routed ECO          +0.211     0.000     +0.083    0         1      241,899
+``dual-top-route-5``    routed ECO          +0.211     0.000     +0.083    0         1      241,899
+``dual-top-route-6``    routed ECO          +0.314     0.000     +0.057    0         0      239,374
+``dual-top-route-7``    routed ECO          -0.085     -0.119    +0.059    0         0      241,498
+``dual-top-route-8``    routed ECO          -0.077     -0.131    +0.059    0         0      n/a
+``dual-top-route-9``    routed ECO          +0.314     0.000     +0.057    0         0      239,374
+``dual-top-signoff-4``  sign-off (PASS)     +0.252     0.000     +0.056    0         0      239,374
+``dual-flat-4``         flat timing         +0.252     0.000     +0.093    n/a       n/a    n/a
+``dual-checks-4``       own checks (FAIL)   +0.252     0.000     +0.093    n/a       n/a    n/a
 ======================  ==================  =========  ========  ========  ========  =====  =================
 
 The records are ``trial_synthesis_paths.rst``, ``pathgroup_place_sram_read.rst``,
 ``londrina_outline.rst``, ``pathgroup_signoff.rst``, ``reset_random_start.rst``,
 ``partition_hop_hold.rst``, ``londrina_signoff.rst``, ``floorplan_checks.rst``,
 ``upsampler_mutants.rst``, ``clock_spine.rst``, ``outline_signoff.rst``,
-``release_rebuild.rst``, ``release_1_0.rst``, ``antenna_strict.rst`` and
-``dual_first_pass.rst``; the ``dual-`` runs are those of the dual-path
-derivative, in ``build/dual``. Runs ``pg-signoff-10``, ``top-signoff-10`` and
+``release_rebuild.rst``, ``release_1_0.rst``, ``antenna_strict.rst``,
+``dual_first_pass.rst`` and ``dual_closure.rst``; the ``dual-`` runs are those
+of the dual-path derivative, in ``build/dual``. The ``dual-top-rows-`` runs
+tried input regions of 55 to 49 rows against the first pass's partition, in
+separate work trees, and their area is the top's cells on global routes. Runs ``pg-signoff-10``, ``top-signoff-10`` and
 ``checks-10`` are ``make signoff`` of release 1.0's default build from a clean
 clone of commit ``a8bbb24``, and ``dual-pg-signoff-4``,
 ``dual-top-signoff-3`` and ``dual-checks-3`` ``make PATHS=2 signoff`` of
