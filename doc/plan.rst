@@ -1124,28 +1124,28 @@ the derivative's outline: 1,244.16 x 4,978.26 um, a die area of
 Outline (c) is the upper bound. The next table gives each unit of the top,
 synthesized alone for area, and whether it could stand in the DAC row.
 
-==============  ============  ==================================================
-Unit            Cell area     In the DAC row
-==============  ============  ==================================================
-``link_rx``     1,794 um^2    No. It takes the pins' 3.3 ns input delay, and
-                              the DAC row is 4.7 mm from the pins.
-``pkt_decoder`` 10,002 um^2   Only with two new lanes through every partition,
-                              since the channels hold no cells and only four
-                              nets cross a partition: the byte stream (10 bits)
-                              up, and the writes and the ratio (about 75 bits)
-                              down. A write then reaches its partition 8 cycles
-                              later and the ratio reaches the resampler 8 cycles
-                              later, which moves the step at which a ratio
-                              change applies against the samples. The samples'
-                              latency stays at 20 cycles.
-``resampler``   167,432 um^2  No. Its output enters ``u_pg0`` at the bottom;
-                              from the DAC row it needs four more hops, 24
-                              cycles against the bound of 20 that the
-                              derivative reaches.
-``status``      113 um^2      No. It reads the status lane at the bottom edge.
-``path_sum``,   15,226 um^2   Already there.
+================  ============  ==================================================
+Unit              Cell area     In the DAC row
+================  ============  ==================================================
+``link_rx``       1,794 um^2    No. It takes the pins' 3.3 ns input delay, and
+                                the DAC row is 4.7 mm from the pins.
+``pkt_decoder``   10,002 um^2   Only with two new lanes through every partition,
+                                since the channels hold no cells and only four
+                                nets cross a partition: the byte stream (10 bits)
+                                up, and the writes and the ratio (about 75 bits)
+                                down. A write then reaches its partition 8 cycles
+                                later and the ratio reaches the resampler 8 cycles
+                                later, which moves the step at which a ratio
+                                change applies against the samples. The samples'
+                                latency stays at 20 cycles.
+``resampler``     167,432 um^2  No. Its output enters ``u_pg0`` at the bottom;
+                                from the DAC row it needs four more hops, 24
+                                cycles against the bound of 20 that the
+                                derivative reaches.
+``status``        113 um^2      No. It reads the status lane at the bottom edge.
+``path_sum``,     15,226 um^2   Already there.
 ``dac_if``
-==============  ============  ==================================================
+================  ============  ==================================================
 
 Only the packet decoder could move, which would take about 4 % of C out of
 the input region for two lanes of about 85 bits through every partition, and
