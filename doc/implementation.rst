@@ -254,35 +254,128 @@ The derivative is built by ``make PATHS=2`` into ``build/dual`` with the
 same scripts. The build sets the partition's width (1,244.16 um), the order
 of the lower SRAM pair (the trajectory memory above the coefficient memory,
 its pins facing the band that holds its window registers), the partition's
-placed utilization target (51.7 %) and the top's input rows (59), and adds a
-routed ECO stage to the partition (``flow/pathgroup/eco.tcl``). That stage
-repairs capacitance and slew with a 10 % margin and gives a driver on a path
-within 0.25 ns of failing whose slew is over 0.5 ns the strongest size of its
-function, because the router lengthened some of the trajectory memory's
-read-data nets well past their global routes. The first full pass is
-recorded in ``runs/dual_first_pass.rst``, and its figures are given in the
-next table.
+placed utilization target (51.7 %), a setup margin of 0.20 ns for the
+partition's repairs and the top's input rows (49), and adds a routed ECO
+stage to each level (``flow/pathgroup/eco.tcl`` and ``flow/londrina/eco.tcl``).
+Each stage repairs capacitance and slew with a 10 % margin and then setup on
+the routed parasitics with a 0.20 ns margin, because the router lengthens
+some nets well past their global routes (the trajectory memory's read data in
+the partition, Farrow nets in the top's dense input region). The first
+full pass and the closure are recorded in Runs, dual-path derivative: trial
+synthesis and first full pass, and closure at its outline. The figures of
+the closed layouts are given in the next table.
 
 =============================  ==========================  ==========================
 Figure                         ``pathgroup_dual``          ``londrina_dual``
 =============================  ==========================  ==========================
-Sign-off                       PASS, 28 checks             PASS, 30 checks
-                               (``dual-pg-signoff-3``)     (``dual-top-signoff-2``)
-Setup, slow corner             +0.009 ns                   +0.169 ns
-Hold, fast corner              +0.058 ns                   +0.044 ns
-Cells: synthesized, logic,     31,429, 30,467, 36,312      14,381, 13,811, 16,949
+Sign-off                       PASS, 29 checks             PASS, 30 checks
+                               (``dual-pg-signoff-6``)     (``dual-top-signoff-4``)
+Setup, slow corner             +0.311 ns                   +0.252 ns
+Hold, fast corner              +0.054 ns                   +0.056 ns
+Cells: synthesized, logic,     31,099, 30,221, 35,894      14,373, 13,806, 16,740
 placed
-Cell area after routing        493,270 um^2 (53.4 %)       239,782 um^2 (44.6 %)
-Die                            1,244.16 x 1,107.54 um      1,244.16 x 5,046.30 um
-Static IR drop                 0.06 %                      0.97 %; DAC pins 9.86 mV
+Cell area after routing        489,095 um^2 (53.5 %)       239,374 um^2 (48.8 %)
+Die                            1,244.16 x 1,099.98 um      1,244.16 x 4,978.26 um
+Static IR drop                 0.05 %                      0.97 %; DAC pins 9.87 mV
                                                            and 11.67 mV
 DRC, LVS                       clean                       clean
 =============================  ==========================  ==========================
 
-The channel places 16 SRAMs and 162,197 cells (4 x 36,312 + 16,949), of
-which 135,679 are logic cells, about twice the requirements' estimate of
+The channel places 16 SRAMs and 160,316 cells (4 x 35,894 + 16,740), of
+which 134,690 are logic cells, about twice the requirements' estimate of
 82,000 cells. Each partition's placed count is over its ceiling of 34,000,
 while its synthesized count, which the sign-off holds to the ceiling, is
 under it. The top's utilization misses
 its 50 % target for the reason that the Channel Specification, section 13.4,
 derives, and stands on the pending list.
+
+9.1 Floorplan and pins
+----------------------
+
+The routed derivative is shown below, with the macro at the top left.
+
+.. image:: layout_dual.png
+   :width: 120px
+   :alt: Routed dual-path channel, input region at the bottom, four partitions, DAC row with the macro at the top left
+
+Both outlines follow from the Channel Specification, sections 13.3 and 13.4.
+The positions of the partitions and the macro and the pin sides of both
+levels are given in the Integration Notes, section 8.1. The partition keeps
+the pin order of release 1.0, each lane bit entering below the x at which it
+leaves, so the four placements stack with straight hops. The lanes take
+339 um of the east column's 434.88 um (Channel Specification, section 13.3),
+and the clock, reset and scan controls stand west of them under the last gap
+of the partition's TopMetal1 grid, where the top brings these four nets up
+the strip and drops each onto its pin. The routed partition's cells fill
+53.5 % of its 913,405 um^2 of rows, within the check's 53.0 to 55.0 %, and the
+top's own cells 48.8 % of its 490,785 um^2 of free area (run
+``dual-checks-4``).
+
+9.2 Budgets and clock
+---------------------
+
+The partition's port budgets are those of release 1.0, and only the result
+lane is wider. Flat timing on the sign-off's extraction (run ``dual-flat-4``)
+shows that they hold at all four placements, with the hops' slacks given in
+the Integration Notes, section 8.2. The result lane into ``path_sum`` stays
+the tightest hop. Eight terms do not fit one cycle after it, so it ends at
+the registered half sums (Channel Specification, section 6.4).
+
+The clock spine of section 4 serves the longer strip unchanged. The
+arrivals at the partitions' clock pins and registers are given in the
+Integration Notes, section 8.2. The macro's ``CLK`` pin leads the DAC row's
+registers by 0.960 ns (slow) and 0.383 ns (fast), and flat timing gives
++3.198 ns of setup and +0.140 ns of hold at the macro's data pins (run
+``dual-flat-4``). The top's tree has 1,364 clock pins, 84 more than at one
+path for the second sum stage. The worst clock slew at the typical corner is
+60.3 ps in the top and 63.9 ps in the partition, against 150 ps (runs
+``dual-top-signoff-4`` and ``dual-pg-signoff-6``).
+
+9.3 Power grid and macro straps
+-------------------------------
+
+Each level keeps 1.5 % (18 mV) of the 3 % IR limit per rail in its own
+limits, because the drops of the two levels add. The drops per level and
+what they leave for the chip are given in the Integration Notes, section 8.3.
+The TopMetal2 pair under the DAC row keeps its place against the macro, so
+the power grid stage builds the four straps of release 1.0 (Integration
+Notes, section 8.3). The project's DAC check (run ``dual-checks-4``) read the
+currents and voltages of the top's sign-off analysis (run
+``dual-top-signoff-4``) and gave the figures in the next table.
+
+=============  =======  =========  ====  ===========
+Strap, pin x   Current  Worst cut  R     Drop, 20 mA
+=============  =======  =========  ====  ===========
+VDD, 70.36     7.25 mA  2.51 mA    260   5.20 mV
+VDD, 270.36    4.97 mA  1.66 mA    260   5.20 mV
+VSS, 160.36    6.44 mA  2.21 mA    274   5.49 mV
+VSS, 360.36    5.64 mA  1.86 mA    274   5.49 mV
+=============  =======  =========  ====  ===========
+
+Positions are in um, and resistances in mohm for each strap with its cuts.
+The limits are those of section 3, 150 mA on a 10 um strap and 10 mA per
+TopVia2 cut. The TopMetal2 stripes under the DAC row carry 14.98 mA
+(``VDD``) and 11.44 mA (``VSS``) against 76.8 mA.
+
+9.4 Open items
+--------------
+
+The open items and their figures are listed in the Integration Notes, section
+8.4. The partition's setup is +0.311 ns (run ``dual-pg-signoff-6``), against
++0.009 ns in the first pass (run ``dual-pg-signoff-3``) and +0.492 ns at one
+path (run ``pg-signoff-7``). Its worst paths are still the complex multiplies
+inside the partition, which the sign-off's extraction reads about 0.1 ns worse
+than the flow's. The first pass read the memories' views from the platform's
+copy, whose Liberty view of the 256x64 macro gives the read-data pins a
+capacitance limit of 6.4e-14 pF, so the repairs sized no driver behind those
+pins. With every memory view from the kit, every stage gained about 0.4 ns
+(run ``dual-pg-route-6``). The 0.20 ns margin of the repairs now covers the
+difference between the two extractions, and the routed ECO found nothing to
+repair within it (Runs, dual-path derivative: closure at its outline).
+
+The derivative's limits hold both die areas to goals, and both sign-offs
+pass them. The partition's 1,368,551 um^2 is within its goal of
+1,383,000 um^2 (run ``dual-pg-signoff-6``), and the top's 6,193,752 um^2
+within its goal of 6,245,000 um^2 (run ``dual-top-signoff-4``). The top meets
+its goal with the input region of 49 rows, while its utilization stays open
+for the reason that the Channel Specification, section 13.4, derives.

@@ -362,7 +362,151 @@ its paths run from ``u_pg3``'s lane registers through the adder tree of all
 four path results to ``path_sum``'s registers in the same cycle. The
 dual-path derivative sums eight results, and there this hop ends at two
 registered half sums of four (Channel Specification, section 5.4), with
-+0.695 ns of setup at the slow corner (run ``dual-flat-3``). The DAC row's registers
++1.001 ns of setup at the slow corner (run ``dual-flat-4``). The DAC row's registers
 take the clock 0.31 ns (slow) and 0.14 ns (fast) after the partitions'
 registers (section 4.1), which helps the setup of this hop and takes from
 its hold.
+
+
+8. Dual-path derivative
+=======================
+
+The dual-path derivative, to be released as release 1.1, is the channel
+built with two paths per partition (``make PATHS=2``) into ``build/dual``,
+with the sign-off levels ``pathgroup_dual`` and ``londrina_dual``. Its module,
+port and supply names, constraint files and DAC macro views are those of
+release 1.0. The cycle relations that move are given in the Interface
+Specification, section 11.
+
+8.1 Outline and pins
+--------------------
+
+The block is 1,244.16 x 4,978.26 um (4.00:1) and each partition
+1,244.16 x 1,099.98 um. The stack and the use of the edges are those of
+section 1, at the heights in the next table (run ``dual-top-signoff-4``).
+
+========================  ==================================================
+Part                      y (um)
+========================  ==================================================
+Input region              0 to 188.34
+``u_pg0`` to ``u_pg3``    From 203.34, 1,318.32, 2,433.30 and 3,548.28, each
+                          placed in N at x = 0
+DAC row                   4,663.26 to 4,978.26, with ``u_dac`` in N at
+                          x = 15.36 to 415.36 and y = 4,678.26 to 4,978.26
+========================  ==================================================
+
+In the same layout the signal pins keep the edges, layers and x of section 2,
+except ``clk`` and ``rst_n`` at x = 582.72 and 585.12 um. ``AVDD`` covers
+y = 4,958.26 to 4,968.26 um and ``AVSS`` y = 4,940.26 to 4,950.26 um. The lowest
+TopMetal2 pair spans y = 29.96 to 41.56 um, with one more ``VDD`` stripe below
+it at y = 6.76 to 11.56 um. ``VDD`` has 166 stripes and ``VSS`` 163, which end
+in 322 and 316 supply pins on the long edges. The partition's signal pins
+stand on its short edges on a 0.96 um pitch, Metal2 and Metal4 in turn, as
+listed in the next table from its abstract in run ``dual-pg-signoff-6``. Its
+supply pins are its TopMetal1 stripes.
+
+=====================  ====================================  ====================================
+x (um)                 Bottom edge                           Top edge
+=====================  ====================================  ====================================
+869.76 to 872.64       ``clk``, ``rst_n``, scan controls     none
+902.88 to 909.60       ``scan_in[0:3]``, ``scan_out[4:7]``   ``scan_out[0:3]``, ``scan_in[4:7]``
+910.56 to 987.36       ``bc_in_*`` (81)                      ``bc_out_*`` (81)
+988.32 to 1,236.96     ``rs_in_*`` (195)                     ``rs_out_*`` (260)
+1,237.92 to 1,240.80   ``pg_id_in``, ``sd_out_*``            ``pg_id_out``, ``sd_in_*``
+=====================  ====================================  ====================================
+
+8.2 Partition budgets and clock
+-------------------------------
+
+The partition takes the constraint files and budgets of section 7.1
+unchanged. Only the result lane is wider, with ``rs_in_i`` and ``rs_in_q`` of
+96 bits and ``rs_out_i`` and ``rs_out_q`` of 128 (Interface Specification,
+section 11). The budgets count from the mean arrival at the partition's
+registers, 1.414 ns (slow) and 0.580 ns (fast) after its ``clk`` pin (run
+``dual-pg-signoff-6``). The flat timing of run ``dual-flat-4`` gives the
+figures in ``func`` in the next table. In ``shift`` only the setup slacks
+differ.
+
+=====================================  =====================  =====================
+Figure                                 Slow corner            Fast corner
+=====================================  =====================  =====================
+Clock at ``u_pg0`` to ``u_pg3`` pins   0.667, 0.682, 0.690,   0.272, 0.284, 0.290,
+                                       0.695 ns               0.293 ns
+Clock at partition registers, mean     2.102 to 2.137 ns      0.862 to 0.889 ns
+Clock at DAC row registers, mean       2.163 ns               0.883 ns
+Clock at macro ``CLK`` pin             1.203 ns               0.500 ns
+Hops between partitions, worst         +3.998 ns setup        +0.305 ns hold
+Hops into ``u_pg0``, worst             +5.225 ns setup        +0.160 ns hold
+Hop into ``u_path_sum``                +1.001 ns setup        +0.285 ns hold
+=====================================  =====================  =====================
+
+The partition clock pins lie within 0.028 ns (slow) and 0.021 ns (fast) of
+each other, against the 0.1 ns of the Channel Specification, section 13.5.
+A lane's slacks differ by at most 0.015 ns between its three placements, so
+one set of budgets holds at all four.
+
+8.3 Supplies and DAC macro
+--------------------------
+
+Each level keeps its 1.5 % (18 mV) share of the IR limit per rail (section
+3.3). The worst static drops are given in the next table.
+
+=====  =========================  =========================  =================
+Rail   Partition                  Top, at the macro's pins   Left for the chip
+       (``dual-pg-signoff-6``)    (``dual-top-signoff-4``)
+=====  =========================  =========================  =================
+VDD    0.63 mV (0.05 %)           9.87 mV (0.82 %)           25.50 mV
+VSS    0.45 mV (0.04 %)           11.67 mV (0.97 %)          23.88 mV
+=====  =========================  =========================  =================
+
+The keep-out is that of section 5.1, and the DAC check of run
+``dual-checks-4`` found no cell in the macro or its halo and no shape of the
+block on Metal1 to Metal4 or TopMetal2 over it. The straps of section 3.2 move
+up with the macro onto the TopMetal2 pair under the DAC row (``VSS`` from
+y = 4,649.96 um and ``VDD`` from 4,656.76 um, 4.8 um wide). The check measured
+them as in the next table. Their currents are given in the Implementation
+Report, section 9.3. The DAC row's TopMetal2 begins at x = 457.00 um (run
+``dual-top-signoff-4``), so TopMetal2 west of it and above y = 4,663.26 um is
+left to the chip, apart from ``AVDD`` and ``AVSS``.
+
+====================  ===============  ========  ============
+Straps, pin x (um)    Pin to stripe    Width     TopVia2 cuts
+====================  ===============  ========  ============
+VDD, 70.36, 270.36    19.1 um          10.00 um  10 each
+VSS, 160.36, 360.36   25.9 um          10.00 um  10 each
+====================  ===============  ========  ============
+
+8.4 Hand-off and open items
+---------------------------
+
+``make PATHS=2 handoff HANDOFF_RUNS="pathgroup=RUN londrina=RUN"`` writes the
+hand-off into ``build/dual/handoff``. Each run is the sign-off of its level
+whose extraction in ``build/dual/signoff`` the hand-off copies, for the
+closed layouts ``dual-pg-signoff-6`` and ``dual-top-signoff-4``. The files
+carry the names of release 1.0's hand-off, so the two are told apart by
+``MANIFEST.txt``, which names the checkout and each level's run and verdict.
+No hand-off of the derivative is recorded yet.
+
+The top's die area of 6,193,752 um^2 meets its goal of at most
+6,245,000 um^2 (run ``dual-top-signoff-4``), and the partition's setup slack
+is +0.311 ns at the slow corner (run ``dual-pg-signoff-6``), so neither stays
+open. The items that remain open or unchecked are listed in the next table.
+
+======================  ======================================================
+Item                    Figure and reason
+======================  ======================================================
+Top utilization         48.8 % of the free area (239,374 of 490,785 um^2)
+                        against 50 % (run ``dual-checks-4``), on the pending
+                        list. At 4:1 the DAC row alone is more than half of
+                        the free area that 50 % allows, and the input region
+                        of 49 rows is the densest that routed and met timing
+                        (Channel Specification, section 13.4).
+Strict antenna check    Not run on the closed layouts. Run ``dual-checks-4``
+                        covered the floorplans, flat timing and the DAC
+                        check, and its scan shift and reset simulation
+                        passed. The first pass had no marker
+                        at either level (run ``dual-antenna-1``), and the
+                        sign-off's own antenna check passes at both levels
+                        (runs ``dual-pg-signoff-6`` and
+                        ``dual-top-signoff-4``).
+======================  ======================================================

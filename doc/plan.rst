@@ -1052,14 +1052,14 @@ wide, so the column with its east halo takes 804.5 um and the keep-out is
 435,302 um^2. The figures of the floorplan are given in the next table.
 They come from the synthesis against the kit's views of the memories, whose
 256x64 read-data pins carry a capacitance limit of 0.064 pF (the flow's
-platform copy states 6.4e-14 pF, under which synthesis gave 326 more cells
+platform copy states 6.4e-14 pF, under which synthesis gave 330 more cells
 and the routed repair sized no driver behind those pins; run
 ``dual-pg-route-6``).
 
 ==============================  ==============================================
 Figure                          Value
 ==============================  ==============================================
-Cells after synthesis           31,103 without macros (876 buffers, 2,817
+Cells after synthesis           31,099 without macros (876 buffers, 2,817
                                 flops)
 Cell area A_syn                 409,301 um^2
 Scan growth A_scan              40,889 um^2

@@ -41,11 +41,11 @@ pins a limit of 6.4e-14 pF, while the kit's views, which the sign-off reads,
 give 0.064 pF; the two files differ in that line alone. Every load broke
 that limit, and the repairs took no move on paths whose first buffer loads
 one of those pins, which is also where the first pass needed a sizing rule of
-its own. Synthesis under the same limit gave 326 more cells, 84 of them
+its own. Synthesis under the same limit gave 330 more cells, 84 of them
 buffers.
 
 All memory views now come from the kit. Run ``dual-pg-route-6`` synthesized
-31,103 cells (31,429 before, 876 buffers against 960), so the area equation
+31,099 cells without the SRAMs (31,429 before, 876 buffers against 960), so the area equation
 of the specification, section 13.3, gave 289 rows instead of 291, and every
 stage gained about 0.4 ns.
 
