@@ -481,16 +481,20 @@ VSS, 160.36, 360.36   25.9 um          10.00 um  10 each
 
 ``make PATHS=2 handoff HANDOFF_RUNS="pathgroup=RUN londrina=RUN"`` writes the
 hand-off into ``build/dual/handoff``. Each run is the sign-off of its level
-whose extraction in ``build/dual/signoff`` the hand-off copies, for the
-closed layouts ``dual-pg-signoff-6`` and ``dual-top-signoff-4``. The files
-carry the names of release 1.0's hand-off, so the two are told apart by
-``MANIFEST.txt``, which names the checkout and each level's run and verdict.
-No hand-off of the derivative is recorded yet.
+whose extraction in ``build/dual/signoff`` the hand-off copies. Release
+1.1's hand-off (run ``dual-handoff-1``) came from a clean build of commit
+``515ae49`` with runs ``dual-pg-signoff-7`` and ``dual-top-signoff-5``, whose
+GDS equal those of the closing runs ``dual-pg-signoff-6`` and
+``dual-top-signoff-4`` byte for byte. The files carry the names of release
+1.0's hand-off, so the two are told apart by ``MANIFEST.txt``, which names
+the checkout and each level's run and verdict.
 
 The top's die area of 6,193,752 um^2 meets its goal of at most
 6,245,000 um^2 (run ``dual-top-signoff-4``), and the partition's setup slack
 is +0.311 ns at the slow corner (run ``dual-pg-signoff-6``), so neither stays
-open. The items that remain open or unchecked are listed in the next table.
+open. The strict antenna check found no marker at either level of release
+1.1 (run ``dual-checks-5``). The item that remains open is given in the next
+table.
 
 ======================  ======================================================
 Item                    Figure and reason
@@ -501,12 +505,4 @@ Top utilization         48.8 % of the free area (239,374 of 490,785 um^2)
                         the free area that 50 % allows, and the input region
                         of 49 rows is the densest that routed and met timing
                         (Channel Specification, section 13.4).
-Strict antenna check    Not run on the closed layouts. Run ``dual-checks-4``
-                        covered the floorplans, flat timing and the DAC
-                        check, and its scan shift and reset simulation
-                        passed. The first pass had no marker
-                        at either level (run ``dual-antenna-1``), and the
-                        sign-off's own antenna check passes at both levels
-                        (runs ``dual-pg-signoff-6`` and
-                        ``dual-top-signoff-4``).
 ======================  ======================================================

@@ -94,6 +94,15 @@ run                     stage reached       WNS        TNS       hold      overf
 ``dual-top-signoff-4``  sign-off (PASS)     +0.252     0.000     +0.056    0         0      239,374
 ``dual-flat-4``         flat timing         +0.252     0.000     +0.093    n/a       n/a    n/a
 ``dual-checks-4``       own checks (FAIL)   +0.252     0.000     +0.093    n/a       n/a    n/a
+``pg-signoff-11``       sign-off (PASS)     +0.492     0.000     +0.054    0         0      274,263
+``top-signoff-11``      sign-off (PASS)     +0.271     0.000     +0.044    0         0      225,125
+``checks-11``           own checks (PASS)   +0.195     0.000     +0.064    n/a       0      n/a
+``dual-pg-signoff-7``   sign-off (PASS)     +0.311     0.000     +0.054    0         0      489,095
+``dual-top-signoff-5``  sign-off (PASS)     +0.252     0.000     +0.056    0         0      239,374
+``dual-checks-5``       own checks (FAIL)   +0.252     0.000     +0.093    n/a       0      n/a
+``ci-5``                CI (PASS)           n/a        n/a       n/a       n/a       n/a    n/a
+``dual-pg-release-1``   release (PASS)      +0.311     0.000     +0.054    0         0      489,095
+``dual-top-release-1``  release (PASS)      +0.252     0.000     +0.056    0         0      239,374
 ======================  ==================  =========  ========  ========  ========  =====  =================
 
 The records are ``trial_synthesis_paths.rst``, ``pathgroup_place_sram_read.rst``,
@@ -101,15 +110,20 @@ The records are ``trial_synthesis_paths.rst``, ``pathgroup_place_sram_read.rst``
 ``partition_hop_hold.rst``, ``londrina_signoff.rst``, ``floorplan_checks.rst``,
 ``upsampler_mutants.rst``, ``clock_spine.rst``, ``outline_signoff.rst``,
 ``release_rebuild.rst``, ``release_1_0.rst``, ``antenna_strict.rst``,
-``dual_first_pass.rst`` and ``dual_closure.rst``; the ``dual-`` runs are those
-of the dual-path derivative, in ``build/dual``. The ``dual-top-rows-`` runs
-tried input regions of 55 to 49 rows against the first pass's partition, in
-separate work trees, and their area is the top's cells on global routes. Runs ``pg-signoff-10``, ``top-signoff-10`` and
+``dual_first_pass.rst``, ``dual_closure.rst`` and ``release_1_1.rst``; the
+``dual-`` runs are those of the dual-path derivative, in ``build/dual``. The
+``dual-top-rows-`` runs tried input regions of 55 to 49 rows against the
+first pass's partition, in separate work trees, and their area is the top's
+cells on global routes. Runs ``pg-signoff-10``, ``top-signoff-10`` and
 ``checks-10`` are ``make signoff`` of release 1.0's default build from a clean
 clone of commit ``a8bbb24``, and ``dual-pg-signoff-4``,
 ``dual-top-signoff-3`` and ``dual-checks-3`` ``make PATHS=2 signoff`` of
-commit ``e5c1190`` from a clean clone (in the DRC column of a checks row, the
-strict antenna check's markers). Run ``checks-4``
+commit ``e5c1190`` from a clean clone. Runs ``pg-signoff-11``,
+``top-signoff-11`` and ``checks-11`` are ``make signoff`` of commit ``0ea7137``
+from a clean clone, and ``dual-pg-signoff-7``, ``dual-top-signoff-5`` and
+``dual-checks-5`` ``make PATHS=2 signoff`` of commit ``515ae49``, release 1.1
+(record ``release_1_1.rst``). In the DRC column of a checks row stand the
+strict antenna check's markers. Run ``checks-4``
 is ``make -k`` of the project's own checks (routed floorplan checks, scan
 shift, four-state reset, flat timing and the DAC check) on the layouts of
 ``pg-signoff-4`` and ``top-signoff-3``, and runs ``checks-6`` and

@@ -110,4 +110,28 @@ rows the top routed with no fault, the ECO resized three cells and setup was
 +0.314 ns; that is the derivative's outline, 1,244.16 x 4,978.26 um (4.00:1),
 6,193,752 um^2 under the goal. Its utilization, 48.8 %, stays open.
 
-.. Sign-off and own checks of the final layouts follow.
+Sign-off of the closed layouts
+------------------------------
+
+Runs ``dual-pg-signoff-6`` and ``dual-top-signoff-4`` signed off the closed
+layouts with ``--record`` and both gave SIGNOFF PASS, with their die-area
+goals. The project's own checks on them (run ``dual-checks-4``, flat timing
+``dual-flat-4``) passed except the top's utilization.
+
+==========================  ========================  ========================
+Figure                      First pass                Closed
+==========================  ========================  ========================
+Partition setup, sign-off   +0.009 ns                 +0.311 ns
+Top setup, sign-off         +0.169 ns                 +0.252 ns
+Flat setup, hold            +0.010, +0.072 ns         +0.252, +0.093 ns
+DAC pins setup, hold        +3.221, +0.117 ns         +3.198, +0.140 ns
+Partition die area          1,377,957 um^2            1,368,551 um^2
+Top die area                6,278,405 um^2            6,193,752 um^2
+Top utilization             44.6 %                    48.8 %
+Partition utilization       53.4 %                    53.5 %
+Static IR, partition, top   0.06 %, 0.97 %            0.05 %, 0.97 %
+==========================  ========================  ========================
+
+The goals are at most 1,383,000 and 6,245,000 um^2. A clean
+``make PATHS=2 signoff`` of the same inputs repeated these figures and both
+GDS byte for byte (record ``release_1_1.rst``).

@@ -5,85 +5,146 @@ satellite and high-speed-rail test sets, in IHP SG13G2 at 137.5 MHz. It takes
 a 12-bit complex sample stream with an interleaved configuration byte stream,
 resamples it for Doppler with a cubic Farrow resampler, broadcasts it to four
 hardened path-group partitions, each of which delays, fades (x32 polyphase
-upsampler and cubic interpolator) and multiplies its path, sums the paths,
+upsampler and cubic interpolator) and multiplies its paths, sums the paths,
 rounds the sum to 14 bits and drives the DAC serializer macro at the top edge.
 The specification is `doc/plan.rst`, the port and register behaviour
 `doc/interface.rst`, the review of the plan and its changes
 `doc/design_review.rst`, the chip team's integration notes
 `doc/integration.rst` and the implementation report `doc/implementation.rst`.
 
-<img src="doc/layout.png" alt="Routed channel: input region at the bottom, four partitions, DAC row with the macro at the top left" width="120">
+The same RTL is built in two ways. Release 1.0, the default build (`make`),
+has one path per partition, four paths and 12 SRAMs. Release 1.1, the
+dual-path derivative (`make PATHS=2`, results in `build/dual`), has the two
+paths per partition of the requirements, eight paths and 16 SRAMs. Every
+figure below names its release.
+
+<img src="doc/layout_dual.png" alt="Release 1.1, routed: input region at the bottom, four partitions, DAC row with the macro at the top left" width="120">
 
 ## Status
 
-Release 1.0 (see below). Figures are from commit `639b0a1`, built from a
-clean checkout by `make signoff` (runs `pg-signoff-7`, `top-signoff-7` and
-`checks-7`, 24 December 2026), on the RTL frozen at commit `bcddf78`. Later
-commits add the dual-path derivative beside it (section below) and change
-documents, run records and the own checks; a clean `make signoff` of commit
-`a8bbb24` gave the same GDS at both levels byte for byte and every recorded
-figure (runs `pg-signoff-10`, `top-signoff-10`, `checks-10`).
-
-- **Signed off:** `make signoff` from a clean checkout gives SIGNOFF PASS at
-  both levels, the partition `pathgroup` (29 checks) and the top `londrina` (30 checks,
-  including the partition's verdict through `levels`), with both die-area
-  goals met. The project's own checks pass on the same layouts: flat timing
-  of both levels in both modes at both corners with the clock arrivals at
-  the partitions, the scan shift through all four chains, the four-state
-  reset simulation, the floorplan checks of both levels on the routed
-  layouts, the DAC macro's keep-out, EM and IR check, and the strict antenna
-  check of both merged layouts (run `antenna-strict-1`).
-- **Open:** one row stands in `signoff/pending`. At one path per partition
-  the channel places 12 SRAM macros, not the 16 of the requirements' memory
-  list, which assumes two paths per partition (the setting was chosen from
-  the trial synthesis, as the size requirement allows; run `trial-paths`).
-- **RTL freeze:** commit `bcddf78`. Later RTL changes need a reason from a
-  report, a review or a failing test, given in the commit.
+- **Release 1.1 (two paths), not signed off in full.** Figures are from
+  commit `515ae49`, built from a clean checkout by `make PATHS=2 signoff`
+  (runs `dual-pg-signoff-7`, `dual-top-signoff-5` and `dual-checks-5`),
+  which repeated every figure of the closing runs `dual-pg-signoff-6`,
+  `dual-top-signoff-4` and `dual-checks-4`. Both levels give SIGNOFF PASS
+  with their die-area goals (`pathgroup_dual` 29 checks, `londrina_dual` 30
+  checks). The project's own checks pass except one: the top fills 48.8% of
+  its free area against the 50% target. Three outlines were worked through
+  (specification, section 13.4): at 4:1 the DAC row beside the macro is more
+  than half of the free area that 50% allows, so 50% needs the input region
+  99% full, and the densest input region that routed and closed is 94% full.
+  The row stands in `signoff/pending`. RTL freeze: commit `3aba3b4`.
+- **Release 1.0 (one path), signed off.** Figures are from commit `639b0a1`,
+  built from a clean checkout by `make signoff` (runs `pg-signoff-7`,
+  `top-signoff-7`, `checks-7`), on the RTL frozen at commit `bcddf78`: SIGNOFF
+  PASS at both levels with their die-area goals, and every own check passing.
+  A clean `make signoff` of commit `0ea7137`, after the last change of a build
+  input, gave both GDS equal byte for byte to the release's hand-off and every
+  recorded figure (runs `pg-signoff-11`, `top-signoff-11`, `checks-11`). Its
+  one open row is the SRAM count: one path per partition places 12 SRAMs, not
+  the 16 of the requirements' memory list (run `trial-paths`).
+- **Own checks** (both releases): flat timing of both levels in both modes at
+  both corners with the clock arrivals at the partitions and the DAC macro's
+  data pins, the scan shift through all four chains, the four-state reset
+  simulation, the floorplan checks of both levels on the routed layouts, the
+  DAC macro's keep-out, EM and IR check, and the strict antenna check of both
+  merged layouts.
 - **Estimates:** the DAC macro's views are estimates from its requirement
   figures, the SRAMs' fast timing views are at -55 C, and the kit's
   extraction rules are nominal (max and min RC scaled by 1.12 and 0.88).
 - **Known weaknesses:**
+  - Release 1.1's latency is exactly at its bound (20 cycles), and its
+    partitions place 35,894 cells each against the 34,000 planned; the
+    sign-off's size check counts 30,221 logic cells, buffers and ties aside,
+    against its bound of 51,000.
+  - At two paths the meetings of both paths on the trajectory memory's port
+    depend on the RTL's slot timing, which the bench sees only through the
+    outputs; only the sign-off's default mutant draws were run.
   - The bench cannot give the SRAMs random contents at each reset, since a
     portable bench may not reach inside the design, so the reload rule and
     the sign-off's gate-level runs from random memories stand in (review row
     S5).
-  - Three mutants survive the draws: two in `poly_upsampler` only move
-    trajectory reads inside the order-free window after a restart, where no
-    case from the specification can expect one outcome, and one in
-    `path_sum` cannot change its compare, which the model tests show by
-    enumeration. Both levels pass the mutant bars.
+  - At one path three mutants survive the draws: two in `poly_upsampler` only
+    move trajectory reads inside the order-free window after a restart, and
+    one in `path_sum` cannot change its compare. Both levels of both releases
+    pass the mutant bars.
   - The top's extraction sees the partition as its abstract, so the clock
     spine's coupling to the partitions' Metal5 below it is not extracted
     (review row C6, estimated at 0.04 ns alike for every partition).
-  - Equivalence with the RTL rests on random cycles for 271 of 5,551 compare
-    points of the partition and 269 of 4,610 of the top.
+  - Equivalence with the RTL rests on random cycles for part of the compare
+    points (release 1.0: 271 of 5,551 in the partition and 269 of 4,610 in
+    the top; release 1.1: 488 of 9,781 in the partition and 269 of 5,270 in
+    the top).
 
 ## Targets
 
 The table gives each target of the requirements with the figure measured on
-the final layouts and the run that gave it. Records of the runs are in `runs/`.
+the final layouts of each release and the runs that gave it. Records of the
+runs are in `runs/`.
 
-| target | required | measured | run |
-|---|---|---|---|
-| functional clock, slow corner with 5% OCV | 137.5 MHz (7.272 ns), setup 0.22 ns uncertainty | partition +0.492 ns, top +0.271 ns, flat +0.195 ns | pg-signoff-7, top-signoff-7, checks-7 |
-| hold, fast corner, 50 ps uncertainty | >= 0 | partition +0.054 ns, top +0.044 ns, flat +0.064 ns (slow +0.263 ns) | same |
-| scan shift | 25 MHz | flat setup +6.743 ns, hold +0.064 ns; four chains of 1,887 to 1,918 flops flushed | checks-7 |
-| DAC data pins (setup 1.5, hold 0.4 ns) | met | setup +3.400 ns (slow), hold +0.142 ns (fast) | checks-7 |
-| partition clock pins | within 0.1 ns (own target) | 0.028 ns apart (slow), 0.021 ns (fast) | checks-7 |
-| input delay on the link | 3.3 ns | in the constraints, met | top-signoff-7 |
-| latency, input to macro, less the delay | <= 20 cycles | 19 (D = 0, 1, 127, 254 at r = 1; D = 0, 1, 254 at r = 0.5) | bench in top-signoff-7 |
-| throughput | 1 sample per cycle | 1000 per 1000 cycles | bench in top-signoff-7 |
-| size | about 82,000 cells | 80,648 logic cells (4 x 16,854 + 13,232); 96,251 placed | pg-signoff-7, top-signoff-7 |
-| SRAM macros | 16 at two paths | 12 at one path per partition (open) | trial-paths |
-| outline | about 4:1 | 984.00 x 3,844.26 um, 3.91:1; partition 984.00 x 793.80 um | top-signoff-7, pg-signoff-7 |
-| die area goals | partition <= 785,000 um2, strip <= 3,810,000 um2 | 781,099 um2 and 3,782,752 um2 | pg-signoff-7, top-signoff-7 |
-| utilization, partition | 54% of placeable area | 53.8% (274,263 of 509,895 um2) | checks-7 |
-| utilization, top | 50% of free area | 50.1% (225,125 of 449,105 um2) | checks-7 |
-| channels between partitions | <= 40 um | 15 um, no cells | checks-7 |
-| static IR drop per rail | 3% (1.5% per level) | partition 0.04%, top 0.95%; DAC pins 9.76 mV VDD, 11.40 mV VSS | pg-signoff-7, top-signoff-7, checks-7 |
-| DAC supply straps at 20 mA | within the LEF's DC limits | at most 7.19 mA per strap against 150 mA, 2.49 mA per cut against 10 mA | checks-7 |
-| DRC, LVS, antennas | clean | 0 markers at both levels; strict antenna check of the merged GDS 0 markers | pg-signoff-7, top-signoff-7, antenna-strict-1 |
-| coverage, mutants | 90%, 26 of 30, 14 of 20 | top lines 99.7%, branches 99.2%; partition 99.5%, 99.4%; mutant bars passed at both levels | pg-signoff-7, top-signoff-7 |
+| target | required | release 1.0 (one path) | release 1.1 (two paths) | runs (1.0; 1.1) |
+|---|---|---|---|---|
+| functional clock, slow corner with 5% OCV | 137.5 MHz (7.272 ns), setup 0.22 ns uncertainty | partition +0.492 ns, top +0.271 ns, flat +0.195 ns | partition +0.311 ns, top +0.252 ns, flat +0.252 ns | pg-signoff-7, top-signoff-7, checks-7; dual-pg-signoff-7, dual-top-signoff-5, dual-checks-5 |
+| hold, fast corner, 50 ps uncertainty | >= 0 | partition +0.054 ns, top +0.044 ns, flat +0.064 ns | partition +0.054 ns, top +0.056 ns, flat +0.093 ns | same |
+| scan shift | 25 MHz | flat setup +6.743 ns; four chains of 1,887 to 1,918 flops flushed | flat setup +6.502 ns; four chains of 3,153 and 3,154 flops flushed | checks-7; dual-checks-5 |
+| DAC data pins (setup 1.5, hold 0.4 ns) | met | setup +3.400 ns, hold +0.142 ns | setup +3.198 ns, hold +0.140 ns | checks-7; dual-checks-5 |
+| partition clock pins | within 0.1 ns (own target) | 0.028 ns apart (slow), 0.021 ns (fast) | 0.028 ns apart (slow), 0.021 ns (fast) | checks-7; dual-checks-5 |
+| input delay on the link | 3.3 ns | in the constraints, met | in the constraints, met | top-signoff-7; dual-top-signoff-5 |
+| latency, input to macro, less the delay | <= 20 cycles | 19 | 20 | benches in top-signoff-7; dual-top-signoff-5 |
+| throughput | 1 sample per cycle | 1000 per 1000 cycles | 1000 per 1000 cycles | same |
+| size | about 82,000 cells | 80,648 logic cells (4 x 16,854 + 13,232) | 134,690 logic cells (4 x 30,221 + 13,806), twice the paths | pg-signoff-7, top-signoff-7; dual-pg-signoff-7, dual-top-signoff-5 |
+| SRAM macros | 16 | 12 (open) | 16 | trial-paths; dual-pg-signoff-7 |
+| outline | about 4:1 | 984.00 x 3,844.26 um, 3.91:1 | 1,244.16 x 4,978.26 um, 4.00:1 | top-signoff-7; dual-top-signoff-5 |
+| die area goals | partition and strip at their utilization | 781,099 um2 (<= 785,000) and 3,782,752 um2 (<= 3,810,000) | 1,368,551 um2 (<= 1,383,000) and 6,193,752 um2 (<= 6,245,000) | pg-signoff-7, top-signoff-7; dual-pg-signoff-7, dual-top-signoff-5 |
+| utilization, partition | 54% of placeable area | 53.8% | 53.5% | checks-7; dual-checks-5 |
+| utilization, top | 50% of free area | 50.1% | 48.8% (open) | checks-7; dual-checks-5 |
+| channels between partitions | <= 40 um | 15 um, no cells | 15 um, no cells | checks-7; dual-checks-5 |
+| static IR drop per rail | 3% (1.5% per level) | partition 0.04%, top 0.95%; DAC pins 9.76 and 11.40 mV | partition 0.05%, top 0.97%; DAC pins 9.87 and 11.67 mV | signoffs and checks as above |
+| DAC supply straps at 20 mA | within the LEF's DC limits | at most 7.19 mA per strap, 2.49 mA per cut | at most 7.25 mA per strap (limit 150), 2.51 mA per cut (limit 10) | checks-7; dual-checks-5 |
+| DRC, LVS, antennas | clean | 0 at both levels; strict antenna check 0 markers | 0 at both levels; strict antenna check 0 markers | signoffs; antenna-strict-1, dual-checks-5 |
+| coverage, mutants | 90%, 26 of 30, 14 of 20 | lines 99.7%, branches 99.2% (top); bars passed | lines and branches 100%, mutants 100% at both levels | top-signoff-7; dual-top-signoff-5 |
+
+## Release 1.1
+
+Release 1.1 is the dual-path derivative at commit `515ae49`: the same RTL at
+two paths per partition, with the path sum split into two registered halves
+above four terms (RTL freeze `3aba3b4`), its levels `pathgroup_dual` and
+`londrina_dual`, and its specification in section 13 of `doc/plan.rst` and
+section 11 of `doc/interface.rst`. In a clone of it with `build/` empty,
+`make PATHS=2 signoff` ran once, then
+`make PATHS=2 handoff HANDOFF_RUNS="pathgroup=dual-pg-signoff-7 londrina=dual-top-signoff-5"`
+and the sign-off's release run of each level. The record is
+`runs/release_1_1.rst`, and the closing runs are in `runs/dual_closure.rst`.
+
+| run | what | result |
+|---|---|---|
+| dual-pg-signoff-7 | sign-off of the partition in `make PATHS=2 signoff` | SIGNOFF PASS, 29 checks, goal met, record equal |
+| dual-top-signoff-5 | sign-off of the top in `make PATHS=2 signoff` | SIGNOFF PASS, 30 checks, goals met, record equal |
+| dual-checks-5 | own checks in `make PATHS=2 signoff` | partition floorplan, scan shift, four-state reset, flat timing, DAC macro, strict antenna: PASS; top floorplan: FAIL on utilization only (48.8%) |
+| dual-handoff-1 | `make PATHS=2 handoff` | 34 views and a manifest in `build/dual/handoff/`, 128 s |
+| dual-pg-release-1 | `signoff run signoff/pathgroup_dual.toml --release` | SIGNOFF PASS with the release bars, 987 s |
+| dual-top-release-1 | `signoff run signoff/londrina_dual.toml --release` | SIGNOFF PASS with the release bars, 883 s |
+| ci-5 | `HOME= bash .ci/run` in a clean clone of commit `4ca73d0` | PASS, 1,027 s beside other runs |
+
+Both GDS of the clean build equal those of the closing runs byte for byte.
+The release runs left out the kit's extra DRC rules and density, as the
+sign-off does at a release of over 10,000 cells.
+
+- **Closed:** timing at both levels and flat, in both modes at both corners,
+  with the DAC macro's data pins and the partition clock pins; both outlines
+  with their die-area goals; the partition's utilization; IR, EM at the
+  macro's straps, DRC, LVS and antennas; coverage and mutant bars; latency
+  and throughput; the 16 SRAMs of the memory list; the hand-off views.
+- **Open:** the top's utilization, 48.8% of its free area against 50%, in
+  `signoff/pending` (specification, section 13.4; review row D1). Release 1.1
+  is therefore not signed off in full.
+- **Changes since the first pass:** all memory views now come from the kit,
+  since the platform's copy of the 256x64 Liberty views states a capacitance
+  limit of 6.4e-14 pF on the read-data pins under which the repairs sized no
+  driver behind them; the partition then signed off at +0.311 ns, not
+  +0.009 ns. The partition repairs setup with a 0.20 ns margin for the
+  sign-off's extraction, both levels get a timing repair on the routed
+  database, and the top's input region is packed from 59 to 49 rows.
 
 ## Release 1.0
 
@@ -113,9 +174,10 @@ with an empty build folder ran `make signoff` again: SIGNOFF PASS at both
 levels with the `record` check, all own checks passing, and both GDS equal to
 the hand-off's by SHA-256 (runs `pg-signoff-9`, `top-signoff-9`, `checks-9`,
 `antenna-strict-3`; record `runs/dual_first_pass.rst`). The same held for a
-clean `make signoff` of commit `a8bbb24`, after the last change of a build
-input (runs `pg-signoff-10`, `top-signoff-10`, `checks-10`, 4,402 s beside
-other runs). The lock check reads not applicable in a clone outside the project's
+clean `make signoff` of commit `a8bbb24` (runs `pg-signoff-10`,
+`top-signoff-10`, `checks-10`, 4,402 s beside other runs) and, after release
+1.1 took every memory view from the kit, for a clean `make signoff` of commit
+`0ea7137` (runs `pg-signoff-11`, `top-signoff-11`, `checks-11`). The lock check reads not applicable in a clone outside the project's
 working tree; `signoff lock` passes in it.
 
 - **Closed:** timing at both levels and flat, in both modes at both corners;
@@ -128,60 +190,6 @@ working tree; `signoff lock` passes in it.
   known weaknesses listed under Status. The kit's extra DRC rules and density
   were not checked at a release of over 10,000 cells, as the sign-off allows.
 
-## Dual-path derivative
-
-The derivative builds the same RTL at two paths per partition
-(`make PATHS=2 ...`, results in `build/dual`), so the channel sums eight paths
-and places the 16 SRAMs of the requirements' memory list. Its levels are
-`pathgroup_dual` and `londrina_dual`, and the specification is section 13 of
-`doc/plan.rst` and section 11 of `doc/interface.rst`. Release 1.0 stays the
-default build and rebuilds unchanged (section Release 1.0).
-
-- **Status:** first full pass done, not signed off. Figures are from runs
-  `dual-pg-signoff-3`, `dual-top-signoff-2` and `dual-checks-2` on the
-  layouts that commit `f54d7e8` builds (record `runs/dual_first_pass.rst`).
-  Both levels give SIGNOFF PASS; the top's utilization check fails. A clean
-  `make PATHS=2 signoff` of commit `e5c1190` rebuilt the same partition GDS
-  and passed both sign-offs with every recorded figure (runs
-  `dual-pg-signoff-4`, `dual-top-signoff-3`).
-- **RTL freeze:** commit `3aba3b4` (the path sum in two registered halves
-  above four terms, the only RTL change for the derivative).
-- **Outlines:** partition 1,244.16 x 1,107.54 um (1,377,957 um2), strip
-  1,244.16 x 5,046.30 um (6,278,405 um2, 4.06:1), derived in section 13 of the
-  specification.
-
-| target | required | measured | run |
-|---|---|---|---|
-| SRAM macros | 16 | 16 (four per partition) | dual-pg-signoff-3 |
-| cells after synthesis | partition <= 34,000, top <= 28,000 | 31,433 and 14,437 | dual-trial |
-| setup, slow corner | >= 0 | partition +0.009 ns, top +0.169 ns, flat +0.010 ns | dual-pg-signoff-3, dual-top-signoff-2, dual-flat-3 |
-| hold, fast corner | >= 0 | partition +0.058 ns, top +0.044 ns, flat +0.072 ns | same |
-| DAC data pins, clock pins | met; within 0.1 ns | setup +3.221 ns, hold +0.117 ns; pins 0.026 ns apart | dual-flat-3 |
-| static IR drop | 1.5% per level | partition 0.06%, top 0.97%; DAC pins 9.86 and 11.67 mV | dual-pg-signoff-3, dual-top-signoff-2, dual-checks-2 |
-| latency less the delay | <= 20 cycles | 20 (D = 0, 1, 3, 33, 64, 127, 200, 254 at r = 1; 1 and 254 at r = 0.5) | bench in dual-top-signoff-2 |
-| throughput | 1 sample per cycle | 1000 per 1000 cycles | same |
-| utilization, partition | 54% | 53.4% | dual-checks-2 |
-| utilization, top | 50% of free area | 44.6% (open) | dual-checks-2 |
-| coverage, mutants | 90%, 26 of 30, 14 of 20 | 100% lines and branches; 30 of 30 and 20 of 20 at both levels | dual-top-signoff-2 |
-| scan shift | 25 MHz | four chains of 3,155 and 3,156 elements flushed | dual-checks-2 |
-| strict antenna check | clean | 0 markers at both levels | dual-antenna-1 |
-
-- **Open:** the top's utilization, 44.6% of its free area against 50%, stands in
-  `signoff/pending`: at 4:1 the DAC row beside the macro holds more than half
-  of the free area that 50% allows (specification, section 13.4; review row
-  D1). The derivative's closure and release are later work.
-- **Weaknesses:**
-  - The latency is exactly at its bound at two paths (20 cycles).
-  - The partition's setup margin at sign-off is +0.009 ns, on complex
-    multiplies that had +0.49 ns at one path.
-  - Each partition places 36,312 cells against the ceiling of 34,000, which
-    the sign-off holds to the synthesized count (31,429).
-  - The meetings of the two paths on the trajectory memory's port depend on
-    the RTL's slot timing, which the bench sees only through the outputs.
-  - The partition's routed ECO sizes weak drivers by a rule of its own,
-    because the timing repair declined to.
-  - Only the sign-off's default mutant draws were run.
-
 ## Building and testing
 
 The project needs the installed `signoff` command (the sign-off), the open
@@ -192,11 +200,12 @@ equivalence tools, which `tools/README.rst` names with the step each runs.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the CI test: `make ci` (model tests, sign-off of function and lock, both levels through placement with their floorplan checks, the partition's equivalence proof and the early constraint checks; then the same functional checks of the dual-path derivative and its partition through placement) |
+| `bash .ci/run` | the CI test: `make ci` (model tests, sign-off of function and lock, both levels through placement with their floorplan checks, the partition's equivalence proof and the early constraint checks; then the same functional checks of release 1.1 and its partition through placement) |
 | `make gds-pathgroup views-pathgroup` | the partition to GDS, final abstract and one timing view per corner |
 | `make gds-londrina` | the top to GDS on those views |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off of each level and the project's own checks (floorplan, scan shift, four-state reset, flat timing, DAC macro, strict antenna) |
 | `make handoff HANDOFF_RUNS="pathgroup=RUN londrina=RUN"` | the hand-off views under `build/handoff/` with a manifest of sources, checksums, commit and sign-off runs |
-| `make PATHS=2 signoff` | the same for the dual-path derivative, in `build/dual` |
+| `make PATHS=2 signoff` | the same for release 1.1, the dual-path derivative, in `build/dual` |
+| `make PATHS=2 handoff HANDOFF_RUNS="pathgroup=RUN londrina=RUN"` | release 1.1's hand-off views under `build/dual/handoff/` |
 
 Runs and their records are in `runs/`; open items are in `signoff/pending`.
