@@ -60,6 +60,8 @@
       "+test=ready +cases=tests/cases/dual",
       "+test=changes +cases=tests/cases/dual",
       "+test=restarts,underrun +cases=tests/cases/dual",
+      "+test=input_lost +cases=tests/cases/dual",
+      "+test=point_rounding +cases=tests/cases/dual",
       "+test=long_fading +cases=tests/cases/dual"
     ]
   },

@@ -5,6 +5,7 @@
 
 import argparse
 import math
+import random
 import sys
 from pathlib import Path
 
@@ -1073,6 +1074,88 @@ def dual_underrun(root):
                 "so windows miss their last words and read them as zero with an underrun;",
                 "a last gap of 40 cycles loses the input, and every later output is zero"]
     return finish("underrun", builder, result, [("ratio", "0x30000000")], comments, error=1, root=root)
+
+
+@case(2)
+def dual_input_lost(root):
+    builder = Builder(seed=53)
+    builder.reset(RESET_CYCLES)
+    builder.source = noise(521, amplitude=1800)
+    builder.send(P.ratio(0x2000_0000))
+    dual_setup(builder, {2: (3, 0x7000, 0x0400), 3: (21, 0x6000, 0x0300), 6: (9, 0x5000, 0x0200)}, 530,
+               range(16))
+    enable_together(builder, (2, 3))
+    settle(builder, enable(builder, 6))
+    builder.run(200)
+
+    # a gap of 80 cycles at ratio 0.5 leaves the input 40 words behind
+    builder.mode = SILENT
+    builder.run(80)
+
+    # The neighbor then catches up with a word every cycle and keeps the
+    # contract. The input stays lost, so every later output is zero.
+    builder.mode = DENSE
+    builder.run(160)
+    builder.mode = CONTRACT
+    builder.run(400)
+    result = simulate(builder.words)
+    if not result.epochs[-1].resampler.lost:
+        raise AssertionError("input_lost: the input is not lost")
+    comments = ["ratio 0.5 with paths 2, 3 and 6 running; a gap of 80 cycles loses the input,",
+                "then the neighbor sends a word every cycle for 160 cycles and keeps the contract after,",
+                "so every output from the loss on is zero although the buffer could refill"]
+    return finish("input_lost", builder, result, [("ratio", "0x20000000")], comments, error=1, root=root)
+
+
+def linear_coefficients():
+    """Linear interpolation between T[k + 3] and T[k + 4], with 4 * T[k + 2] added.
+
+    On trajectory words whose Q is 2047 modulo 4096, the Q sum of every point
+    then ends 4 below a rounding step, so its low bits decide each point.
+    """
+    table = []
+    for phase in range(32):
+        table.extend([0, 0, 4, 16384 - 512 * phase, 512 * phase, 0, 0, 0])
+    return table
+
+
+def rounding_trajectory(count, seed):
+    rng = random.Random(seed)
+    samples = []
+    for n in range(count):
+        level = max(-8, min(7, round(7.4 * math.sin(0.7 * n + seed) + rng.uniform(-1, 1))))
+        samples.append((rng.randint(-6000, 6000), 2047 + 4096 * level))
+    return samples
+
+
+@case(2)
+def dual_point_rounding(root):
+    builder = Builder(seed=54)
+    builder.reset(RESET_CYCLES)
+    builder.source = noise(541, amplitude=2000)
+    load_coefficients(builder, 2, table=linear_coefficients(), lane=1)
+    load_trajectory(builder, 4, rounding_trajectory(24, 4))
+    load_trajectory(builder, 5, rounding_trajectory(24, 5))
+    configure(builder, 4, delay=6, gain=0x4C00, step=0x4000)
+
+    # path 5 takes odd settings while disabled
+    configure(builder, 5, delay=33, gain=0x4001, step=0x3001)
+    builder.drain()
+    settle(builder, enable_together(builder, (4, 5)))
+    builder.run(600)
+
+    # odd settings for both paths while they run
+    for packet in [P.gain(5, 0x3801), P.step(5, 0x2FFF), P.delay(5, 7), P.gain(4, 0x4401),
+                   P.step(4, 0x3FFF), P.delay(4, 1), P.gain(5, 0x5001), P.step(5, 0x4000)]:
+        builder.send(packet)
+        builder.drain()
+        builder.run(180)
+    builder.run(600)
+    result = simulate(builder.words)
+    comments = ["paths 4 and 5 on a linear upsampler whose Q sums end 4 below a rounding step,",
+                "so every point depends on the low bits of the accumulator; path 5 takes odd",
+                "delay, gain and step values while disabled, and both paths take odd values while they run"]
+    return finish("point_rounding", builder, result, [("ratio", "0x40000000")], comments, root=root)
 
 
 def main():
