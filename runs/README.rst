@@ -103,6 +103,11 @@ run                     stage reached       WNS        TNS       hold      overf
 ``ci-5``                CI (PASS)           n/a        n/a       n/a       n/a       n/a    n/a
 ``dual-pg-release-1``   release (PASS)      +0.311     0.000     +0.054    0         0      489,095
 ``dual-top-release-1``  release (PASS)      +0.252     0.000     +0.056    0         0      239,374
+``dual-pg-mutants-2``   mutants, seed 2     n/a        n/a       n/a       n/a       n/a    n/a
+``dual-top-mutants-2``  mutants (FAIL)      n/a        n/a       n/a       n/a       n/a    n/a
+``dual-top-mutants-3``  mutants (FAIL)      n/a        n/a       n/a       n/a       n/a    n/a
+``dual-pg-cases-1``     bench, mutants      n/a        n/a       n/a       n/a       n/a    n/a
+``dual-top-cases-1``    bench, mutants      n/a        n/a       n/a       n/a       n/a    n/a
 ======================  ==================  =========  ========  ========  ========  =====  =================
 
 The records are ``trial_synthesis_paths.rst``, ``pathgroup_place_sram_read.rst``,

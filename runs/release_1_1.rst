@@ -94,3 +94,44 @@ The own checks of ``checks-11`` gave the figures of ``checks-7``: the
 partition at 53.8 % and the top at 50.1 %, scan shift and four-state reset
 passing, flat timing +0.195 ns setup and +0.064 ns hold, 11.40 mV at the
 macro's ``VSS`` pin, and no strict antenna marker at either level.
+
+Mutants at a second draw
+------------------------
+
+After the release, a second draw of mutants (``--only mutants --seed 2``)
+was run on release 1.1's layouts. The partition caught 29 of 30 and 18 of 20
+(run ``dual-pg-mutants-2``) and passed; the top caught 24 of 30 against the
+bar of 85 % (run ``dual-top-mutants-2``)::
+
+    FAIL  mutants      1 of 2 items passed, 469 s
+    survivor 0: pathgroup.sv:246 'cfg_target == TARGET_ENABLE' stuck at 1, u_pg2 path 1 restart
+    survivor 1: cubic_interp.sv:140 u_pg3 path 0 window_q never reset
+    survivor 3: resampler.sv:45 u_resampler.lost stuck at 0
+    survivor 5: poly_upsampler.sv:381 bit 2 of u_pg2's s4_acc_q stuck at 1
+    survivor 22: cubic_interp.sv:130 u_pg2 path 1 filled never reset
+    survivor 26: resampler.sv:166 bit 4 of the cube product inverted
+
+Two cases written by the model were added at commit ``44f58eb``.
+``point_rounding`` gives partition 2 a linear coefficient table and
+trajectories whose points end 4 below a rounding step, and writes gain, step
+and delay to its running paths; it catches survivor 5. ``input_lost`` loses
+the resampler's input at ratio 0.5 and lets the neighbor catch up, after
+which the specification makes every output zero. With them the second draw
+caught 25 of 30 (run ``dual-top-mutants-3``), and the default draws still
+caught 30 of 30 and 20 of 20 at both levels with 100 % of lines and branches
+(runs ``dual-pg-cases-1``, ``dual-top-cases-1``). The recorded bench figures
+did not change.
+
+Four of the five survivors left are argued equivalent from the RTL and the
+specification, and no tool proved them. The restart condition keeps its
+``!enable`` term, so survivor 0 restarts only a disabled path, which the next
+enabling restart clears anyway. The resampler's loss condition also holds
+while its look-ahead count stays at its floor, which it does once lost, so
+survivor 3 changes nothing. Every enabling restart clears the fill flag and
+writes the window before it is read (survivors 1 and 22). Survivor 26 is not
+equivalent: the inverted bit moves the product by 16, which changes the
+rounded cube by one LSB when the low 16 bits of the rounded sum lie within 16
+of a step, about one product in 4,000, and no case steers the fraction there.
+It needs a directed case. The second draw's bar therefore stays failed at the
+top, and the item is listed with the release's weaknesses.
+

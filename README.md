@@ -59,7 +59,18 @@ figure below names its release.
     against its bound of 51,000.
   - At two paths the meetings of both paths on the trajectory memory's port
     depend on the RTL's slot timing, which the bench sees only through the
-    outputs; only the sign-off's default mutant draws were run.
+    outputs.
+  - A second draw of mutants (seed 2) at release 1.1's top fails the bar of
+    85%: it caught 24 of 30, and 25 of 30 after two cases were added at
+    commit `44f58eb` (runs `dual-top-mutants-2` and `dual-top-mutants-3`).
+    Four survivors are argued equivalent from the RTL and the
+    specification, not proved: a restart on a write to a disabled path, a
+    loss flag that the resampler's buffer state already implies, and two
+    interpolator registers that every enabling restart refills. The fifth, a
+    product bit of the Farrow's cube, changes about one rounded cube in
+    4,000 by one LSB and still needs a directed case. The default draws catch 30 of 30 and 20
+    of 20 at both levels, also with the new cases (runs `dual-pg-cases-1`,
+    `dual-top-cases-1`).
   - The bench cannot give the SRAMs random contents at each reset, since a
     portable bench may not reach inside the design, so the reload rule and
     the sign-off's gate-level runs from random memories stand in (review row
