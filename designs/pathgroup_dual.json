@@ -59,11 +59,9 @@
       "+test=reset_mid +verilator+rand+reset+2 +verilator+seed+5 +cases=tests/cases/dual",
       "+test=packets +cases=tests/cases/dual",
       "+test=ready +cases=tests/cases/dual",
-      "+test=changes +cases=tests/cases/dual",
-      "+test=restarts,underrun +cases=tests/cases/dual",
-      "+test=long_fading +cases=tests/cases/dual",
-      "+test=input_lost +cases=tests/cases/dual",
-      "+test=point_rounding +cases=tests/cases/dual"
+      "+test=changes,point_rounding +cases=tests/cases/dual",
+      "+test=restarts,underrun,input_lost +cases=tests/cases/dual",
+      "+test=long_fading +cases=tests/cases/dual"
     ]
   },
   "spec": "doc/plan.rst",
