@@ -108,6 +108,10 @@ run                     stage reached       WNS        TNS       hold      overf
 ``dual-top-mutants-3``  mutants (FAIL)      n/a        n/a       n/a       n/a       n/a    n/a
 ``dual-pg-cases-1``     bench, mutants      n/a        n/a       n/a       n/a       n/a    n/a
 ``dual-top-cases-1``    bench, mutants      n/a        n/a       n/a       n/a       n/a    n/a
+``ci-6``                CI (FAIL)           n/a        n/a       n/a       n/a       n/a    n/a
+``dual-pg-cases-2``     bench, mutants      n/a        n/a       n/a       n/a       n/a    n/a
+``dual-top-cases-2``    bench, mutants      n/a        n/a       n/a       n/a       n/a    n/a
+``ci-7``                CI (PASS)           n/a        n/a       n/a       n/a       n/a    n/a
 ======================  ==================  =========  ========  ========  ========  =====  =================
 
 The records are ``trial_synthesis_paths.rst``, ``pathgroup_place_sram_read.rst``,

@@ -122,6 +122,18 @@ caught 30 of 30 and 20 of 20 at both levels with 100 % of lines and branches
 (runs ``dual-pg-cases-1``, ``dual-top-cases-1``). The recorded bench figures
 did not change.
 
+CI of that commit (run ``ci-6``) then failed on the derivative's
+configuration::
+
+    FAIL  design       13 of 14 items passed, 2 s
+            fail bench/runs: 13 runs (at most 12)
+
+The two cases had gone in as runs of their own. Commit ``f00923d`` runs them
+in the existing ``changes`` and ``restarts, underrun`` runs, and runs
+``dual-pg-cases-2`` and ``dual-top-cases-2`` passed design, bench (0 of 3,511
+and 4,191 judged words differ in the new cases), coverage and the default
+mutant draws again, and CI of that commit passed in 1,019 s (run ``ci-7``).
+
 Four of the five survivors left are argued equivalent from the RTL and the
 specification, and no tool proved them. The restart condition keeps its
 ``!enable`` term, so survivor 0 restarts only a disabled path, which the next

@@ -69,8 +69,8 @@ figure below names its release.
     interpolator registers that every enabling restart refills. The fifth, a
     product bit of the Farrow's cube, changes about one rounded cube in
     4,000 by one LSB and still needs a directed case. The default draws catch 30 of 30 and 20
-    of 20 at both levels, also with the new cases (runs `dual-pg-cases-1`,
-    `dual-top-cases-1`).
+    of 20 at both levels, also with the new cases (runs `dual-pg-cases-2`,
+    `dual-top-cases-2`).
   - The bench cannot give the SRAMs random contents at each reset, since a
     portable bench may not reach inside the design, so the reload rule and
     the sign-off's gate-level runs from random memories stand in (review row
@@ -136,6 +136,7 @@ and the sign-off's release run of each level. The record is
 | dual-pg-release-1 | `signoff run signoff/pathgroup_dual.toml --release` | SIGNOFF PASS with the release bars, 987 s |
 | dual-top-release-1 | `signoff run signoff/londrina_dual.toml --release` | SIGNOFF PASS with the release bars, 883 s |
 | ci-5 | `HOME= bash .ci/run` in a clean clone of commit `4ca73d0` | PASS, 1,027 s beside other runs |
+| ci-7 | the same at commit `f00923d`, with the bench cases added after the release | PASS, 1,019 s |
 
 Both GDS of the clean build equal those of the closing runs byte for byte.
 The release runs left out the kit's extra DRC rules and density, as the
