@@ -257,3 +257,62 @@ a pin spread near 0.05 ns), the scan chains (about 3,150 flops, 126 us of
 shift) and the macro's supply straps (5.4 mV at 20 mA). The top's share of
 static IR over the longer strip was not estimated and is measured by the
 sign-off run of the derivative.
+
+
+5. North derivative
+===================
+
+The north derivative (Channel Specification, section 14) changes the
+architecture, so its design was checked in the same way before its RTL,
+against the requirements and the specification alone, by working cases
+through its lanes, budgets, floorplan and power. The findings that could be
+shown are listed in the next table.
+
+====  ========================================  ========  ========================================  ============================
+ID    Failing case                              Severity  Fix or resolution                         Covered by
+====  ========================================  ========  ========================================  ============================
+N1    The partition budgets of the Channel      serious   The north build has its own budgets       partition sign-off at
+      Specification, section 11 (4.5 ns in and            (Channel Specification, section 14.6).    ``pathgroup_north`` with the
+      out, minimum 0), assume registered                  Each feedthrough arc is held between      feedthrough budgets, flat
+      lanes. On the ``bc_in`` to ``bc_out``               0.15 and 1.00 ns, a lane input is         timing of both modes at both
+      arc of ``u_pg2`` they add to 9.35 ns                budgeted at its latest arrival for setup  corners with the one-hop
+      against 7.05 ns, on about 312                       and its earliest for hold, and hold on    lanes reported by name, and
+      feedthrough arcs. A minimum of 0 at the             the hops into the north region counts     the floorplan check's pin
+      mean clock under-budgets hold into the              the north tree's lateness. Pin sides      sides
+      north region, whose tree is late, and               follow the lane directions (section
+      the pin sides of the Interface                      14.2).
+      Specification, section 2, put ``bc_in``
+      on the wrong edge.
+N2    The decoder and the resampler moved to    moderate  The status source register in the north   bench cases ``packets``,
+      the north region, and the status lane               region takes the synchronized ready and   ``ratio_half_full`` and
+      was launched only from the DAC                      the OR of the decoder's and the           ``underrun`` at the north
+      synchronizer. A packet with ``rx_sop``              resampler's error pulses and launches     build, each checking the
+      inside its payload was flagged in the               the lane, and the bottom row's status     cycle in which ``st_error``
+      north region while ``st_error`` stayed              output register drives the pins (Channel  rises
+      0.                                                  Specification, section 14.3).
+N3    The macro's straps were sized for 18 mV   moderate  The share is split, about 6 mV for the    sign-off's IR check at
+      at 20 mA, the top's whole 1.5 %, while              straps and their cuts (0.3 ohm per rail,  ``londrina_north`` and the
+      their landing moves among the north                 a strap alone at least L/14 um wide) and  project's EM and IR check at
+      region's logic, about twelve times the              12 mV for the grid beneath. The top's IR  the macro's supply pins
+      current beside release 1.1's DAC row.               is run with the north region's activity
+      6 mV at the landing and a strap of the              before its TopMetal2 pitch is fixed
+      full share give 24 mV.                              (section 14.7).
+N4    The partition was planned nine rows       minor     Two or three rows shorter, about          partition floorplan check at
+      shorter, but it keeps its ``bc_in`` (81             1,090 um (an estimate), from the area     54 % at ``pathgroup_north``
+      flops) and slot-0 (65) registers, so                equation of section 9.2 at 54 % (section
+      only 199 lane flops go, and about 312               14.5).
+      lanes gain repeaters of 5,000 to
+      8,000 um^2.
+N5    The top's cell area left out its new      minor     C is about 259,000 um^2 in the north      top floorplan check at 50 %
+      lane registers. The input register of               region's equation, H_north about 516 um   at ``londrina_north``, and
+      ``path_sum`` (260 flops) and the link               and the strip about 4,960 um, 4.0:1       the die-area goal that joins
+      register (34) add about 19,000 um^2, so             (section 14.5, estimates).                at the north build's RTL
+      the north region at 50 % is about 516 um                                                      freeze
+      tall, not 480 um.
+====  ========================================  ========  ========================================  ============================
+
+The check found sound the latency of 19 + D at every ratio, the north
+region's area equation, the pin counts on the partition's edges (387 on the
+top edge and 322 on the bottom edge, in the 434.88 um east column), the
+one-hop lanes of 3.4 and 4.5 mm at about 2.2 ns against 7.05 ns, and the
+spine's skew across one channel.

@@ -427,3 +427,183 @@ least six cycles apart, so a deferred read never reaches the window's last
 slot. The write-visibility rows of section 8 hold for each path with its own
 restart cycle e and updates u_n, including when its loads wait behind the
 other path's loads and writes.
+
+
+12. North derivative
+====================
+
+The north build (Channel Specification, section 14) sets ``PATHS = 2``,
+places the decoder, the resampler, the path sum and the status source in the
+north region beside the macro, and carries every lane through the partitions
+without a register. Sections 1 to 11 hold for it with the differences of
+this section. The top's ports, their edges and their timing do not change,
+nor do the packets, the configuration targets and the outcome of each error.
+
+The reset release of the Channel Specification, section 7, is unchanged. The
+top leaves reset in R0 + 1 and the partitions in R0 + 2, the words at the
+pins in R0 to R0 + 3 are dropped, and the word at R0 + 4 is the first
+accepted. That word is on the link lane in R0 + 5, and no lane carries a
+valid word before.
+
+12.1 Partition ports
+--------------------
+
+The partition's ports differ from sections 2 and 11 as given in the next
+table, at two paths. The ``bc_in`` register, the slot-0 result register and
+the error register are the only registers on the partition's lanes. The
+clock, reset, scan and test ports are unchanged.
+
+======================  ====  =====  ======  ================================================
+Port                    Dir   Width  Edge    Source and change from release 1.1
+======================  ====  =====  ======  ================================================
+``bc_in_*``             in    81     top     Taken by the ``bc_in`` register and passed to
+                                             ``bc_out_*``. Was on the bottom edge.
+``bc_out_*``            out   81     bottom  ``bc_in_*`` of the same cycle, no register.
+                                             Was on the top edge and registered.
+``rs_in_*``             in    195    bottom  Passed to slots 1 to 3 of ``rs_out_*``. Was
+                                             registered.
+``rs_out_*`` slot 0     out   65     top     The slot-0 register (``rs_out_valid[0]`` and
+                                             bits 31:0 of ``rs_out_i`` and ``rs_out_q``).
+                                             Unchanged.
+``rs_out_*`` slots 1-3  out   195    top     Slots 0 to 2 of ``rs_in_*`` of the same cycle,
+                                             no register. Were registered.
+``sd_out_ready``        out   1      bottom  ``sd_in_ready`` of the same cycle, no
+                                             register. Was registered.
+``sd_out_error``        out   1      bottom  ``sd_in_error`` of the same cycle or the
+                                             partition's error register. Was registered.
+``pg_id_out``           out   2      top     ``pg_id_in`` plus 1 of the same cycle, no
+                                             register. Was registered.
+``link_in_*``           in    34     bottom  New. ``link_in_valid``, ``link_in_i[11:0]``,
+                                             ``link_in_q[11:0]``, ``link_in_cfg[7:0]`` and
+                                             ``link_in_sop``, passed to ``link_out_*``.
+``link_out_*``          out   34     top     New. ``link_in_*`` of the same cycle, no
+                                             register.
+======================  ====  =====  ======  ================================================
+
+``sd_in_*`` stays on the top edge and ``rs_in_*``, ``rs_out_*`` and
+``pg_id_in`` keep their edges. The top drives ``u_pg3.bc_in`` from its
+broadcast register and ``u_pgk.bc_in`` from ``u_pg(k+1).bc_out``, so the
+unused ``bc_out`` is that of ``u_pg0``. It drives ``u_pg0.link_in`` from the
+pin register and ``u_pg(k+1).link_in`` from ``u_pgk.link_out``. The result
+lane is connected as in section 2, and the input register of ``path_sum``
+takes all four slots of ``u_pg3.rs_out``, where slot s holds the paths of
+partition 3 - s. The link register takes ``u_pg3.link_out``, ``u_pg3.sd_in``
+comes from the status source register, and the status output register takes
+``u_pg0.sd_out``.
+
+12.2 Lane relations
+-------------------
+
+The lanes behave as in the next table, which replaces the table of section 2.
+Local cycles are counted as in section 2.
+
+=====================  =======================================================
+Lane                   Relation
+=====================  =======================================================
+Input link             A word at the pins in cycle t is in the pin register
+                       and on ``link_out`` of every partition in t + 1, and
+                       in the link register in t + 2.
+Broadcast              The ``bc_in`` register of every partition holds what
+                       the top's broadcast register held one cycle earlier.
+Result valid           ``rs_out_valid[0]`` in c + 5 equals the valid bit of
+                       the ``bc_in`` register in c, whatever the delays and
+                       enables.
+Result                 The input register of ``path_sum`` holds in c + 1 the
+                       slot-0 registers of all four partitions in c.
+Status ready           The status source register holds in c + 1 the
+                       synchronized ready of c, and ``st_dac_ready`` in
+                       c + 1 is ``u_pg0.sd_out_ready`` in c.
+Status error           The status source register holds in c + 1 the OR of
+                       the decoder's and the resampler's error pulses in c.
+                       A partition's error register holds in b + 1 the
+                       coefficient-write check of the write in its ``bc_in``
+                       register in b. ``st_error`` is set from c + 1 when
+                       ``u_pg0.sd_out_error`` is high in c.
+Position               ``pg_id_out`` is ``pg_id_in`` plus 1 in every cycle.
+                       Path decode uses ``pg_id_in``, which is constant.
+=====================  =======================================================
+
+12.3 Cycle relations
+--------------------
+
+Every register behind the pins that the decoder and the resampler read is one
+cycle later than in release 1.1, the broadcast and result lanes take one hop
+each, and ``path_sum`` keeps its two sum stages. The relations that move are
+given in the next table, with t the pin cycle of the event as in sections 6,
+7 and 9, k the partition that holds the path, and c0 the pin cycle of the
+first accepted word.
+
+=================================  ==========================  ==========================
+Relation                           Release 1.1                 North
+=================================  ==========================  ==========================
+Word at the pins in t, in the      pin register, t + 1         link register, t + 2
+register that the decoder and
+the resampler read
+Word at the pins in t, earliest    t + 1                       t + 2
+as window word x2 in the
+coefficient stage
+Output k, accumulator step taken   c0 + 4 + k                  c0 + 5 + k
+Step k, ratio register read        c0 + 3 + k                  c0 + 4 + k
+Output k, coefficient stage        c0 + 6 + k                  c0 + 7 + k
+Output k, top's broadcast          c0 + 9 + k                  c0 + 10 + k
+register
+Output k, ``bc_in`` register of    c0 + 10 + k + j             c0 + 11 + k
+partition j
+Last byte of a packet, top's       t + 3                       t + 4
+broadcast register
+Last byte of a packet, ``bc_in``   b = t + 4 + k               b = t + 5
+register of partition k
+RATIO, ratio register from         t + 3                       t + 4
+DELAY, first read register that    t + 7 + k                   t + 8
+uses it
+DELAY, first word used at the      t + 14                      t + 13
+macro's pins
+GAIN, STEP, tap at the macro's     local u_n + 8 - k           local u_n + 6
+pins
+ENABLE 1, first result at the      local u_0 + 8 - k           local u_0 + 6
+macro's pins
+ENABLE 0, contribution gone        t + 12                      t + 11
+First word at the macro's pins     c0 + 20                     c0 + 19
+after reset
+``VALID`` in cycle c               slot valids of              slot valids of
+                                   ``u_pg3.rs_out`` in c - 2,  ``u_pg3.rs_out`` in c - 3,
+                                   ready in c - 1              ready in c - 1
+``READY`` to ``VALID``             t + 3                       t + 3
+``READY`` to                       t + 3                       t + 3
+``u_pg3.sd_out_ready``
+``READY`` to ``st_dac_ready``      t + 7                       t + 4
+=================================  ==========================  ==========================
+
+The relations of section 6 that are stated in b and in local cycles hold
+unchanged with b = t + 5, among them the configuration registers from b + 1,
+the memory writes in b, the COEF check in b and the tap updates of GAIN,
+STEP and ENABLE 1. A RATIO packet whose last byte is at the pins in t is
+still first added at accumulator step t - c0, so the neighbor's side of a
+ratio change does not move. The input rate contract of the Channel
+Specification, section 4, is unchanged at the pins. The overrun and
+input-lost tests are made on the link register, with received(X) counting
+the words at the pins in cycles up to X - 3, and a window word of output k
+must still be at the pins by c0 + 5 + k.
+
+12.4 Errors
+-----------
+
+Every error keeps its outcome of section 7. The decoder's and the
+resampler's errors pass the status source register, and a partition's error
+passes its error register, so ``st_error`` rises from the cycles given in the
+next table.
+
+===================================  ====================  ====================
+Error                                Release 1.1           North
+===================================  ====================  ====================
+Packet errors found by the decoder   t + 4                 t + 6
+(unknown type, path out of range,
+DELAY of 255, STEP above 0x4000,
+RATIO out of range, ``rx_sop``
+inside a packet)
+COEF while a path of partition k     t + 6 + 2k            t + 7
+is enabled
+Input overrun                        t + 3                 t + 5
+Input underrun in output i           c0 + 8 + i            c0 + 10 + i
+Input lost                           already set           already set
+===================================  ====================  ====================

@@ -1205,3 +1205,323 @@ Level               Outline                 Die area            Derivation
                                                                 region (4.00:1)
 ==================  ======================  ==================  ===================
 
+
+14. North derivative
+====================
+
+14.1 Build
+----------
+
+The north derivative moves the top's logic to the top edge beside the DAC
+macro and passes every lane through the partitions without a register, so
+each lane is one clock hop from end to end. The resampler then stands where
+the broadcast starts, as the requirements' list of risks describes, and the
+free area beside the macro, which held few cells in release 1.1 (the
+dual-path derivative of section 13), becomes the north region that holds
+most of the top's cells. The derivative is built at two paths per partition
+with the function, arithmetic, 16 SRAMs, clock, modes and top ports of
+release 1.1. ``make PATHS=2 FLOORPLAN=north`` builds it into ``build/north``
+with the sign-off levels of the next table.
+
+==============================  ==============================================
+Level                           Contents
+==============================  ==============================================
+``pathgroup_north``             Module ``pathgroup`` at two paths with
+                                feedthrough lanes, instances ``u_pg0``
+                                (bottom) to ``u_pg3`` (top)
+``londrina_north``              Module ``londrina`` at eight paths, with the
+                                bottom row, the north region and ``u_dac``
+==============================  ==============================================
+
+A hardened block is instantiated without parameter override, so the lane
+style is chosen at build time by the sources. The build takes its own copies
+of the package (``PATHS = 2``), the partition module and the top module, and
+four small modules of its own: the link register, the result register ahead
+of ``path_sum``, the status source register and the status output register,
+which replace the top's ``status`` unit. Every other unit (the partition's
+path units, the top's decoder, resampler, path sum and DAC interface, and the
+wrappers) is shared with releases 1.0 and 1.1. No file that those releases
+build from changes, so both rebuild unchanged.
+
+14.2 Lanes
+----------
+
+Every lane crosses each partition as a buffered feedthrough. The lanes, their
+pin sides and the registers at their two ends are given in the next table.
+
+===========  ====  ======================  ======================  ======================
+Lane         Bits  Direction and pins      Launch                  Capture
+===========  ====  ======================  ======================  ======================
+Input link   34    Up. ``link_in_*`` on    Pin register in         Link register in the
+                   the bottom edge,        ``link_rx``, bottom     north region
+                   ``link_out_*`` on the   row
+                   top edge
+Broadcast    81    Down. ``bc_in_*`` on    Top's broadcast         ``bc_in`` register of
+                   the top edge,           register in the north   every partition, all
+                   ``bc_out_*`` on the     region                  four in the same cycle
+                   bottom edge
+Result       260   Up. ``rs_in_*`` on the  Slot-0 register of      Input register of
+                   bottom edge,            each partition. Slots   ``path_sum`` in the
+                   ``rs_out_*`` on the     1 to 3 pass the         north region
+                   top edge                incoming slots 0 to 2.
+Status       2     Down. ``sd_in_*`` on    Status source register  Status output register
+                   the top edge,           in the north region     in the bottom row
+                   ``sd_out_*`` on the
+                   bottom edge
+Position     2     Up. ``pg_id_in`` on     Constant 0 at           None. Each partition
+                   the bottom edge,        ``u_pg0``               passes ``pg_id_in``
+                   ``pg_id_out`` on the                            plus 1.
+                   top edge
+===========  ====  ======================  ======================  ======================
+
+Of release 1.1's lanes only the broadcast changes its pin sides, and the
+input link is new. At ``path_sum``, result slot s still holds the paths of
+partition 3 - s. Each partition keeps
+its ``bc_in`` register (81 flops), its slot-0 result register (65) and one
+error register, and drops the registers of result slots 1 to 3, status and
+position (199 flops). Each of the 312 feedthrough lanes gets two or more
+repeaters in the partition's east column, 5,000 to 8,000 um^2 in all (an
+estimate). The top gains the link register (34 flops) and the input register
+of ``path_sum`` (260). The pin register in the bottom row stays, because the
+3.3 ns input delay leaves about 3.75 ns, and the link lane is budgeted at
+5.30 ns from the pin register to the top edge of ``u_pg3`` (section 14.6).
+The scan chains keep the route of section 8.3, and the top's own flops join
+them in the bottom row and at the turn in the north region.
+
+14.3 Status and errors
+----------------------
+
+The packet decoder and the resampler find their errors in the north region,
+so the status lane starts there. The status source register takes the
+synchronized ``READY`` from ``dac_if`` and the OR of the decoder's and the
+resampler's error pulses, and launches the lane downward. Each partition
+passes ``sd_in_ready`` to ``sd_out_ready`` and ORs its error register into
+``sd_out_error``. The error register holds the result of the coefficient-write
+check one cycle after the write is in the ``bc_in`` register. The status
+output register in the bottom row drives ``st_dac_ready`` and sets the sticky
+``st_error``.
+
+An error found in the north region therefore reaches ``st_error`` two cycles
+after its pulse, and a partition's error two cycles after the write is in its
+``bc_in`` register, in every partition alike. The synchronized ready reaches
+``st_dac_ready`` two cycles after the synchronizer. The cycles at the pins are
+given in the Interface Specification, section 12.
+
+14.4 Latency
+------------
+
+The next table follows a punctual word through a path in any partition with
+programmed delay D, as section 3.2 does for release 1.0.
+
+======================================================  ======  ======================
+Stage                                                   Cycles  Held in cycle
+======================================================  ======  ======================
+Input word at the pins                                          t
+Pin register in ``link_rx``, bottom row                 1       t + 1
+Link lane, one hop                                      1       link register t + 2
+Look-ahead to window word x2, at r = 0.5 (2 at r = 1)   4
+Lateness reserve J                                      1       coefficient stage
+                                                                t + 7
+Farrow coefficients, products, sum and saturate         3       top broadcast
+                                                                register t + 10
+Broadcast lane, one hop                                 1       every ``bc_in``
+                                                                register t + 11
+Delay line write, read and read register                3 + D   t + 14 + D
+Complex multiply products, round into slot 0            2       ``rs_out`` slot 0
+                                                                t + 16 + D
+Result lane, one hop                                    1       ``path_sum`` input
+                                                                register t + 17 + D
+Half sums                                               1       t + 18 + D
+Sum, round, saturate, macro data register               1       macro pins
+                                                                t + 19 + D
+Total                                                   19 + D
+======================================================  ======  ======================
+
+Against release 1.1's 20 + D, the link lane adds one cycle and the broadcast
+and result lanes take one hop each instead of k + 1 and 3 - k. The start
+DELTA of section 3.1 counts the link hop and is 7, so output k has its
+coefficient stage in c0 + 7 + k and is in the top's broadcast register in
+c0 + 10 + k. The start is fixed, so the latency is 19 + D at every ratio, one
+cycle under the bound, and a word that arrives one cycle late sees 18 + D.
+At r = 1 the look-ahead needs only two of its four cycles, and the elastic
+buffer holds the two extra words.
+
+14.5 Floorplan
+--------------
+
+The strip keeps release 1.1's width of 1,244.16 um (2,592 sites) and stacks
+the parts of the next table from the bottom edge. The heights are estimates
+from release 1.1's figures. The floorplan script computes the partition's
+outline and the north region's rows from the synthesized netlists at each
+build.
+
+==========================  ======================  ==========================
+Part                        Height (estimate)       Contents
+==========================  ======================  ==========================
+Bottom row                  11.34 um (3 rows)       Pin registers, reset
+                                                    register, status output
+                                                    register, spine and
+                                                    control drivers. Input
+                                                    link, clock, reset, scan
+                                                    and status pins.
+Channel                     15 um                   Wires only
+``u_pg0`` to ``u_pg3``      4 x about 1,090 um      Full width, each followed
+                                                    by a 15 um channel
+North region                about 516 um            ``u_dac`` abutting the top
+                                                    edge, the rest of the
+                                                    top's logic
+==========================  ======================  ==========================
+
+The height is the sum of its parts, about 11.34 + 75 + 4 x 1,090 + 516 =
+4,962 um, or 3.99:1.
+
+The partition keeps the column and the keep-out of section 13.3
+(435,302 um^2). It loses the 199 lane flops and gains the repeaters of
+section 14.2, so the equation of section 9.2, with the allowance (1.10) and
+the utilization (54 %) of section 13.3, makes it two or three rows shorter
+than release 1.1's 1,099.98 um, about 1,090 um (an estimate). Its east column
+carries 379 lane pins on the top edge and 314 on the bottom edge, plus eight
+scan pins on each, which take about 372 um and 309 um of its 434.88 um at
+0.96 um. Synthesis is expected near 32,000 cells per partition and 14,700 at
+the top (estimates from the counts of section 13.2).
+
+The top's free area is the bottom row's free area F_b and the north region
+less the macro with its halo, A_macro = 430 x 315 um = 135,450 um^2. With C
+the top's cell area after scan, the clock tree and repair, 50 % sets the
+north region's height:
+
+  W x H_north - A_macro = 2C - F_b
+
+With C about 259,000 um^2 (release 1.1's 239,374 um^2 of run
+``dual-top-route-9``, plus about 19,000 um^2 of link and result registers),
+F_b about 12,000 um^2 and W = 1,244.16 um, H_north is about 516 um. The
+bottom row holds about 2,500 um^2 of cells, so the north region's own density
+is about 51 %, which routes with room. These figures are estimates.
+
+The macro keeps the position at the west end of the top edge, the
+orientation and the keep-out of section 9.3. The link register and the
+broadcast register stand along the north region's bottom edge above the lane
+pins of ``u_pg3``'s east column, with the packet decoder and the resampler
+between them. ``path_sum``, its input register and ``dac_if`` stand between
+the result lane's entry and the macro's data pin edge.
+
+14.6 Partition budgets
+----------------------
+
+The partition budget of section 11 (4.5 ns in and out, minimum 0) holds only
+for registered lanes. On the ``bc_in`` to ``bc_out`` arc of ``u_pg2`` it adds
+to 4.5 + 0.35 + 4.5 = 9.35 ns against 7.05 ns, so this build has budgets of
+its own, derived from the lanes. One set holds at all four placements. A lane
+input that feeds a register takes its latest arrival, after three
+feedthroughs, for setup and its earliest for hold. Each feedthrough arc is
+held between F_min = 0.15 ns and F_max = 1.00 ns by the output budgets, which
+follow from the input budgets as
+
+  output maximum = 7.052 - input maximum - F_max
+
+  output minimum = -(input minimum + F_min - 0.05)
+
+with 7.052 ns the period less the setup uncertainty and 0.05 ns the hold
+uncertainty. A hop across a channel is budgeted at 0.10 ns, and a lane
+launched in the north region reaches the top edge of ``u_pg3`` within
+1.50 ns, which includes the north region's clock lateness of up to 0.5 ns
+(section 14.7). The budgets, in ns from the mean clock arrival at the
+partition's registers, are given in the next table. Slot 0 of ``rs_out`` is
+``rs_out_valid[0]`` and bits 31:0 of ``rs_out_i`` and ``rs_out_q``.
+
+==========================  =======  =======  =======  =======  ====================================
+Ports                       In max   In min   Out max  Out min  Derivation
+==========================  =======  =======  =======  =======  ====================================
+``bc_in_*``, ``sd_in_*``    4.80     0.00                       1.50 + 3 x (1.00 + 0.10) at
+                                                                ``u_pg0``. Earliest at ``u_pg3``,
+                                                                launched on the late clock.
+``bc_out_*``, ``sd_out_*``                    1.25     -0.10    7.052 - 4.80 - 1.00 and
+                                                                -(0.00 + 0.15 - 0.05)
+``pg_id_in``                4.80     0.00                       Constant, budgeted as the broadcast
+``pg_id_out``                                 1.25     -0.10    As ``bc_out_*``
+``link_in_*``               4.30     0.10                       1.00 from the pin register to
+                                                                ``u_pg0``, plus 3 x 1.10 at
+                                                                ``u_pg3``. Earliest at ``u_pg0``.
+``link_out_*``                                1.75     -0.20    7.052 - 4.30 - 1.00 and
+                                                                -(0.10 + 0.15 - 0.05)
+``rs_in_*``                 5.55     0.50                       3.25 + 0.10 + 2 x 1.10 at
+                                                                ``u_pg3``. Earliest as slot 0.
+``rs_out_*`` slot 0                           3.80     -0.50    0.10 + 3 x 1.10 + 0.40 from
+                                                                ``u_pg0`` to ``path_sum``. Held
+                                                                for the late north clock.
+``rs_out_*`` slots 1 to 3                     0.50     -0.60    7.052 - 5.55 - 1.00 and
+                                                                -(0.50 + 0.15 - 0.05)
+``rst_n``, ``scan_*``       4.5      0        4.5      0        Registered inside, as section 11
+==========================  =======  =======  =======  =======  ====================================
+
+``scan_en`` and ``test_mode`` keep release 1.1's constraints. The longest
+chain of each lane closes at 7.05 ns at the worst placement, as the sums in
+the next table show.
+
+==========  ==========================================================  =======
+Lane        Chain                                                       Sum
+==========  ==========================================================  =======
+Broadcast   1.50 + 3 x 1.10 + 2.25 inside ``u_pg0``                     7.05 ns
+Link        1.00 + 3 x 1.10 + 1.00 + 1.75 to the link register          7.05 ns
+Result      3.25 + 0.10 + 1.10 + 1.10 + 1.00 + 0.50 to ``path_sum``     7.05 ns
+==========  ==========================================================  =======
+
+The longest one-hop paths are about 3.4 mm (broadcast from the north region
+to ``u_pg0``, results from ``u_pg0`` to ``path_sum``) and about 4.5 mm (the
+link lane). With repeaters on Metal4 and Metal5 inside the partitions they
+take about 2.2 ns at the slow corner with uncertainty and OCV (an estimate).
+The short paths are the hops between ``u_pg3`` and the north region. The
+result and link lanes are captured there on a clock up to 0.5 ns late, so
+slot 0 leaves no earlier than 0.55 ns, and the link lane arrives no earlier
+than 0.10 + 4 x 0.15 = 0.70 ns, which covers up to 0.65 ns between the bottom
+row's clock and the north region's. Flat timing checks every lane in both
+modes at both corners, and reports by name the broadcast from the north
+region to ``u_pg0``, the results from ``u_pg0`` to ``path_sum`` and the link
+lane from the pin register to the link register.
+
+14.7 Clock and power
+--------------------
+
+The clock keeps the structure of section 8.1. The root is the ``clk`` pin on
+the bottom edge. The bottom row's tree and the spine driver stand in the
+bottom row under ``u_pg0``'s clock pin, the spine climbs about 4.5 mm in the
+gap of the partitions' TopMetal1 grid, and the north region's local tree
+starts at its end, where one local buffer drives the macro's ``CLK`` and the
+registers of its data pins. The four partition clock pins must take the clock
+within 0.1 ns of each other. The north region's registers are later than the
+partitions' by up to 0.5 ns (an estimate from the DAC row of section 8.1),
+and the budgets of section 14.6 count that lateness. A lane launched there
+takes it in the 1.50 ns to the top edge of ``u_pg3``, and a lane captured
+there takes it in its hold budget. Setup and hold at the macro's data pins
+are met as in section 8.1.
+
+The grid is that of section 10, with the north region's own Metal1 and
+TopMetal1 grid under the TopMetal2 stripes. The macro's straps now land among
+the north region's logic, whose TopMetal2 grid carries about twelve times the
+current of release 1.1's DAC row (an estimate). The top's 1.5 % (18 mV) is
+therefore split, about 6 mV for the straps and their cuts and about 12 mV for
+the grid beneath the landing. 6 mV over 20 mA allows 0.3 ohm per rail, so
+with the cuts of section 10
+
+  R_strap + 2.2 ohm / N <= 0.3 ohm
+
+A strap L um long alone needs a width of at least L/14 um, and four cuts
+alone (0.55 ohm) exceed the share, so each strap keeps its ten cuts. The
+straps of section 10 (0.26 and 0.27 ohm for one strap alone, 5.4 mV at
+20 mA) fit. The top's static IR is run with the north region's activity and
+the macro's 20 mA before the north region's TopMetal2 pitch is fixed. The
+partition's share stays 1.5 %.
+
+14.8 Unchanged from release 1.1
+-------------------------------
+
+The function, arithmetic, memories and slot frame, packets, configuration
+targets, the reset of section 7, the top's ports and their edges, the top's
+constraints of section 11 and the partition's path units and column are those
+of release 1.1. The sign-off limits are also release 1.1's: clocks,
+uncertainty, IR shares, layers, cell ceilings (34,000 per partition and
+28,000 at the top) and bench goals. The die-area goals join at this build's
+RTL freeze. The testbench is that of release 1.1 and runs the cases of
+section 13.6, which the model writes with the cycle relations of the
+Interface Specification, section 12. The bench's latency figure is expected
+at 19. Releases 1.0 and 1.1 rebuild unchanged, with byte-identical GDS.
