@@ -97,7 +97,7 @@ def back(epoch):
     release = epoch.release + T.PARTITION_RELEASE
     for position in range(T.PARTITIONS):
         partition = Partition(position, release, epoch.end, epoch.errors, epoch.hazards)
-        hop = T.BROADCAST_HOP * (1 + position)
+        hop = T.broadcast_hops(position)
         for cycle, write in epoch.writes:
             if write.path // T.PATHS == position and cycle + hop < epoch.end:
                 partition.configure(cycle + hop, write)
@@ -117,8 +117,7 @@ def output(stimulus, epoch, cycle):
         return (0, 0, 0)
     total_i = total_q = 0
     for partition in epoch.partitions:
-        product = (cycle - T.SUM_STAGES - (T.PARTITIONS - 1 - partition.position) * T.RESULT_HOP
-                   - T.CMUL_STAGES)
+        product = cycle - T.SUM_STAGES - T.result_hops(partition.position) - T.CMUL_STAGES
         for path in partition.paths:
             if not path.enable.at(product):
                 continue

@@ -24,7 +24,8 @@ COEFFICIENTS = interpolator()
 WIDE_COEFFICIENTS = interpolator(window_beta=2.5)
 PATH_TOTAL = T.PARTITIONS * T.PATHS
 CASES = {}
-CASE_ROOT = Path(__file__).resolve().parent.parent / "tests" / "cases" / ("dual" if T.PATHS == 2 else "")
+CASE_FOLDER = {"release": "", "dual": "dual", "north": "north"}
+CASE_ROOT = Path(__file__).resolve().parent.parent / "tests" / "cases" / CASE_FOLDER[T.BUILD]
 RESET_CYCLES = 4
 MARKER = (2047, 2047)
 MARKER_WINDOW = 48
@@ -39,8 +40,8 @@ MARKER_RULE = ("marker CYCLE DELAY: the marker word enters the pins in CYCLE and
 def case(*settings):
     """Registers a case for the builds with these paths per partition.
 
-    A case written for the dual-path build alone carries the prefix dual_,
-    so both builds name their runs alike.
+    A case written for two paths per partition alone carries the prefix
+    dual_, so every build names its runs alike.
     """
     def register(function):
         if T.PATHS in settings:
@@ -74,7 +75,7 @@ def configure(builder, path, delay=0, gain=0x8000, step=0):
 
 def landing(builder, path):
     """bc_in cycle of the path's partition that holds the last packet sent."""
-    return builder.cycle - 1 + T.LANE_ISSUE + T.BROADCAST_HOP * (1 + path // T.PATHS)
+    return builder.cycle - 1 + T.LANE_ISSUE + T.broadcast_hops(path // T.PATHS)
 
 
 def lane_cycle(builder, path):
@@ -293,7 +294,7 @@ def full_scale(root):
             peak = [round(33000 * math.cos(math.pi * 0.5 * (j - 3 - 3 / 32))) for j in range(9)]
             samples = [(max(-32768, min(32767, v)), max(-32768, min(32767, -v))) for v in peak]
             if path >= 4:
-                # the upper partitions of the dual-path build take the peak on Q
+                # at two paths the upper partitions take the peak on Q
                 samples = [(q, i) for i, q in samples]
         elif path == 6:
             # a tap just below full scale, within 128 of the saturation bound
@@ -336,7 +337,7 @@ def fading_max_stimulus(choose):
     for number in range(400):
         path = 0
         last = start + 6 * (number + 1) - 1
-        landed = last + T.LANE_ISSUE + T.BROADCAST_HOP + T.TRAJ_WRITE
+        landed = last + T.LANE_ISSUE + T.broadcast_hops(0) + T.TRAJ_WRITE
         index = choose(path, landed, number)
         landings.append((path, landed))
         revision[path, index] = revision.get((path, index), 0) + 1
@@ -613,7 +614,7 @@ def long_fading(root):
     return finish("long_fading", builder, result, [("ratio", "0x40000000")], comments, root=root)
 
 
-# ---- cases of the dual-path build -----------------------------------------
+# ---- cases at two paths per partition -------------------------------------
 # Paths 2k and 2k + 1 share partition k, its coefficient memory and its
 # trajectory port.
 
@@ -635,7 +636,7 @@ def enable_together(builder, paths, on=True):
 
 def restart_together(builder, first, second):
     """Enables both paths of a partition back to back, with one first update for both."""
-    enabled = (builder.cycle + P.PAYLOAD[P.ENABLE] + T.LANE_ISSUE + T.BROADCAST_HOP * (1 + first // T.PATHS)
+    enabled = (builder.cycle + P.PAYLOAD[P.ENABLE] + T.LANE_ISSUE + T.broadcast_hops(first // T.PATHS)
                + T.CONFIG_REGISTER - builder.release - T.PARTITION_RELEASE)
     builder.run(-(enabled - 1) % T.FRAME)
     return enable_together(builder, (first, second))
@@ -643,7 +644,7 @@ def restart_together(builder, first, second):
 
 def send_landing(builder, path, at, packet):
     """Sends a packet whose write is in the path's bc_in register in cycle at (a word every cycle)."""
-    builder.until(at - T.LANE_ISSUE - T.BROADCAST_HOP * (1 + path // T.PATHS) - len(packet) + 1)
+    builder.until(at - T.LANE_ISSUE - T.broadcast_hops(path // T.PATHS) - len(packet) + 1)
     builder.send(packet)
     builder.drain()
     if landing(builder, path) != at:
@@ -793,7 +794,7 @@ def dual_fading_max_stimulus(choose):
     for number in range(DUAL_TRAJ_WRITES):
         path = number % 2
         last = builder.cycle + len(builder.queue) + P.PAYLOAD[P.TRAJ]
-        index = choose(path, last + T.LANE_ISSUE + T.BROADCAST_HOP + T.TRAJ_WRITE, number)
+        index = choose(path, last + T.LANE_ISSUE + T.broadcast_hops(0) + T.TRAJ_WRITE, number)
         revision[path, index] = revision.get((path, index), 0) + 1
         i, q = base[path][index % 40]
         turn = 1 - 0.02 * revision[path, index]

@@ -121,7 +121,7 @@ class Partition:
             self.trajectory.write(cycle + T.TRAJ_WRITE, write.index, lane, sample)
         elif write.target == T_COEF:
             if any(p.enable.at(cycle + T.COEF_CHECK) for p in self.paths):
-                rise = cycle + T.PARTITION_ERROR + self.position * T.STATUS_HOP + T.STATUS_OUTPUT
+                rise = cycle + T.PARTITION_ERROR + T.status_hops(self.position) + T.STATUS_OUTPUT
                 self.errors.append((rise, "coefficient write while enabled"))
             else:
                 self.coefficients.write(cycle + T.COEF_WRITE, write.index, signed(write.data, 16))

@@ -87,7 +87,7 @@ class Resampler:
     def coefficient_stage(self, cycle):
         if self.c0 is None:
             return
-        self.check_lost(cycle, bisect_right(self.arrivals, cycle - 2 * T.PIN_REGISTER))
+        self.check_lost(cycle, bisect_right(self.arrivals, cycle - T.INPUT_REGISTER - T.RECEIVED_COUNT))
         k = cycle - self.c0 - T.START_DELAY
         if k < 0:
             return
@@ -119,10 +119,10 @@ class Resampler:
     def arrive(self, cycle, sample):
         if self.c0 is None:
             self.c0 = cycle
-        self.check_lost(cycle + T.PIN_REGISTER, len(self.words))
+        self.check_lost(cycle + T.INPUT_REGISTER, len(self.words))
         if self.lost:
             return False
-        n = self.accumulator_n(cycle + T.PIN_REGISTER)
+        n = self.accumulator_n(cycle + T.INPUT_REGISTER)
         if len(self.words) - n >= T.BUFFER_WORDS - 1:
             self.errors.append((cycle + T.OVERRUN_ERROR, "overrun"))
             return False

@@ -7,11 +7,37 @@
 import os
 
 # ---- build ----------------------------------------------------------------
-# LONDRINA_PATHS selects the build: 1 (release) or 2 (dual-path derivative).
+# LONDRINA_BUILD names the build: release (release 1.0, one path per
+# partition), dual (release 1.1, two paths) or north (two paths, one-hop
+# lanes, the top's logic beside the macro). Without it, LONDRINA_PATHS picks
+# release at 1 and dual at 2; given with it, it must match the build's paths.
 PARTITIONS        = 4
-PATHS             = int(os.environ.get("LONDRINA_PATHS", "1"))
-if PATHS not in (1, 2):
-    raise ValueError(f"LONDRINA_PATHS must be 1 or 2, not {PATHS}")
+BUILD_PATHS       = {"release": 1, "dual": 2, "north": 2}
+
+
+def select_build(environment):
+    build = environment.get("LONDRINA_BUILD", "")
+    paths = environment.get("LONDRINA_PATHS", "")
+    if not build:
+        build = {"": "release", "1": "release", "2": "dual"}.get(paths.strip())
+        if build is None:
+            raise ValueError(f"LONDRINA_PATHS must be 1 or 2, not {paths}")
+    if build not in BUILD_PATHS:
+        raise ValueError(f"LONDRINA_BUILD must be one of {', '.join(BUILD_PATHS)}, not {build}")
+    if paths.strip() and paths.strip() != str(BUILD_PATHS[build]):
+        raise ValueError(f"LONDRINA_PATHS={paths} does not match the {build} build's {BUILD_PATHS[build]} paths")
+    return build
+
+
+BUILD             = select_build(os.environ)
+PATHS             = BUILD_PATHS[BUILD]
+
+# The north build's lanes cross every partition without a register. Its link
+# lane puts one register between the pin register and the decoder, and its
+# status lane one in the north region ahead of the bottom row's.
+ONE_HOP_LANES     = BUILD == "north"
+LINK_HOP          = 1 if ONE_HOP_LANES else 0
+NORTH_STATUS      = 1 if ONE_HOP_LANES else 0
 
 # ---- reset ----------------------------------------------------------------
 TOP_RELEASE       = 1    # top registers leave reset in cycle R0 + 1
@@ -19,24 +45,32 @@ PARTITION_RELEASE = 2    # partitions leave reset in R0 + 2 (their local cycle 0
 LINK_IGNORED      = 4    # words at the pins in R0 .. R0 + 3 are dropped
 
 # ---- packet decoder -------------------------------------------------------
-LANE_ISSUE        = 3    # last byte at the pins in t -> top broadcast register in t + 3
-RATIO_REGISTER    = 3    # last RATIO byte at the pins in t -> ratio register from t + 3
+# Everything that the decoder and the resampler take from the pins is one
+# cycle later at the north build, from its link register on. Comments give
+# the releases' figures.
+LANE_ISSUE        = 3 + LINK_HOP   # last byte at the pins in t -> top broadcast register in t + 3
+RATIO_REGISTER    = 3 + LINK_HOP   # last RATIO byte at the pins in t -> ratio register from t + 3
 
 # ---- resampler ------------------------------------------------------------
-BUFFER_WORDS      = 16   # elastic buffer entries
-START_DELAY       = 6    # DELTA: output k has its coefficient stage in c0 + 6 + k
-ACCUMULATOR_STAGE = 4    # (F_k, n_k) in the accumulator register in c0 + 4 + k
-ACCUMULATOR_LEAD  = 3    # step k adds the ratio register of cycle c0 + 6 + k - 3
-BYPASS            = 1    # a word at the pins in t can be window word x2 in cycle t + 1
-PIN_REGISTER      = 1    # a word at the pins in t is in the pin register in t + 1
-FARROW_STAGES     = 3    # coefficient stage in C -> top broadcast register in C + 3
-INPUT_LOST        = 32   # received - n at or below -32: input lost until reset
-LATENESS          = 1    # J, the neighbor's allowed lateness per word
+BUFFER_WORDS      = 16             # elastic buffer entries
+START_DELAY       = 6 + LINK_HOP   # DELTA: output k has its coefficient stage in c0 + 6 + k
+ACCUMULATOR_STAGE = 4 + LINK_HOP   # (F_k, n_k) in the accumulator register in c0 + 4 + k
+ACCUMULATOR_LEAD  = 3              # step k adds the ratio register of cycle c0 + 6 + k - 3
+BYPASS            = 1 + LINK_HOP   # a word at the pins in t can be window word x2 in cycle t + 1
+PIN_REGISTER      = 1              # a word at the pins in t is in the pin register in t + 1
+INPUT_REGISTER    = PIN_REGISTER + LINK_HOP   # ... and in the register feeding the buffer in t + 1
+RECEIVED_COUNT    = 1              # feeding register in t -> word counted as received from t + 1
+FARROW_STAGES     = 3              # coefficient stage in C -> top broadcast register in C + 3
+INPUT_LOST        = 32             # received - n at or below -32: input lost until reset
+LATENESS          = 1              # J, the neighbor's allowed lateness per word
 
 # ---- lanes ----------------------------------------------------------------
-BROADCAST_HOP     = 1    # per partition, top register -> u_pg0.bc_in -> u_pg1.bc_in ...
-RESULT_HOP        = 1    # per partition on the result lane
-STATUS_HOP        = 1    # per partition on the status lane, downward
+# Hop counts per partition are given by broadcast_hops(), result_hops() and
+# status_hops() below, since they differ between the registered lanes of the
+# releases and the one-hop lanes of the north build.
+BROADCAST_HOP     = 1    # per register on the broadcast lane
+RESULT_HOP        = 1    # per register on the result lane
+STATUS_HOP        = 1    # per register on the status lane, downward
 CONFIG_REGISTER   = 1    # write in bc_in in cycle b -> configuration register from b + 1
 TRAJ_WRITE        = 0    # write in bc_in in cycle b -> trajectory memory written in cycle b
 COEF_WRITE        = 0    # write in bc_in in cycle b -> coefficient memory written in cycle b
@@ -73,19 +107,40 @@ TRAJ_UNUSED_AT    = -25
 
 # ---- complex multiply, path sum and DAC interface -------------------------
 CMUL_STAGES       = 2    # product formed in R -> rs_out slot 0 in R + 2
-# u_pg3.rs_out in Y - SUM_STAGES -> macro data register in Y; more than four
-# terms are added as two registered half sums first
+# Sum input in Y - SUM_STAGES -> macro data register in Y. The sum input is
+# u_pg3.rs_out at the releases and path_sum's input register at the north
+# build; more than four terms are added as two registered half sums first.
 SUM_STAGES        = 1 if PARTITIONS * PATHS <= 4 else 2
 READY_DELAY       = 3    # READY at the macro in t -> VALID in t + 3 (two-flop synchronizer)
 
 # ---- st_error rise after the event ----------------------------------------
-DECODER_ERROR     = 4    # byte at the pins in t that reveals the error -> st_error from t + 4
-OVERRUN_ERROR     = 3    # dropped word at the pins in t -> st_error from t + 3
-UNDERRUN_ERROR    = 2    # coefficient stage in C -> st_error from C + 2
-PARTITION_ERROR   = 1    # COEF write in bc_in of partition p in b -> sd_out_error in b + 1
-STATUS_OUTPUT     = 1    # u_pg0.sd_out_error in c -> st_error from c + 1
+# At the north build the top's error flags pass the north status register
+# before the bottom row's. Comments give the releases' figures.
+DECODER_ERROR     = 4 + LINK_HOP + NORTH_STATUS   # byte at the pins in t that reveals it -> st_error from t + 4
+OVERRUN_ERROR     = 3 + LINK_HOP + NORTH_STATUS   # dropped word at the pins in t -> st_error from t + 3
+UNDERRUN_ERROR    = 2 + NORTH_STATUS              # coefficient stage in C -> st_error from C + 2
+PARTITION_ERROR   = 1                             # COEF write in bc_in in b -> error register in b + 1
+STATUS_OUTPUT     = 1                             # u_pg0.sd_out_error in c -> st_error from c + 1
+
+
+# ---- hops per partition ---------------------------------------------------
+
+def broadcast_hops(position):
+    """Top broadcast register in c -> bc_in register of partition `position` in c + hops."""
+    return BROADCAST_HOP if ONE_HOP_LANES else (1 + position) * BROADCAST_HOP
+
+
+def result_hops(position):
+    """Slot-0 result register of partition `position` in c -> sum input in c + hops."""
+    return RESULT_HOP if ONE_HOP_LANES else (PARTITIONS - 1 - position) * RESULT_HOP
+
+
+def status_hops(position):
+    """Error register of partition `position` in c -> u_pg0.sd_out_error in c + hops."""
+    return 0 if ONE_HOP_LANES else position * STATUS_HOP
+
 
 # ---- derived --------------------------------------------------------------
 SAMPLE_TO_BROADCAST = START_DELAY + FARROW_STAGES
-PIPELINE = (START_DELAY + FARROW_STAGES + BROADCAST_HOP + DELAY_LINE_STAGES
-            + CMUL_STAGES + (PARTITIONS - 1) * RESULT_HOP + SUM_STAGES)
+PIPELINE = (START_DELAY + FARROW_STAGES + broadcast_hops(0) + DELAY_LINE_STAGES
+            + CMUL_STAGES + result_hops(0) + SUM_STAGES)
