@@ -14,8 +14,30 @@ from model.stimulus import CONTRACT, DENSE, SILENT, Builder
 
 FLAT = [(16384, 0)] * 10
 
-# latency less the delay: the two-path sum takes a second cycle
-LATENCY = {1: 19, 2: 20}[T.PATHS]
+# Cycle relations counted from the pins: latency less the delay; the last
+# byte of a bad header, a dropped word and the first cycle of a gap in the
+# input to st_error; the last byte of ENABLE 0 to the first zero macro word.
+# The two-path sum takes a second cycle. The north build's one-hop lanes save
+# two of the four lane cycles, its link register adds one to everything that
+# comes from the pins, and its north status register one to the top's errors.
+RELATIONS = {
+    #          latency  decoder  overrun  underrun  disable
+    "release": (19,     4,       3,       6,        11),
+    "dual":    (20,     4,       3,       6,        12),
+    "north":   (19,     6,       5,       8,        11),
+}
+LATENCY, DECODER_ERROR, OVERRUN_ERROR, UNDERRUN_ERROR, DISABLE = RELATIONS[T.BUILD]
+NORTH = T.BUILD == "north"
+
+
+def configuration_offset(position):
+    """Last byte at the pins -> configuration register of the partition."""
+    return 6 if NORTH else 5 + position
+
+
+def partition_error_offset(position):
+    """Last byte of a dropped COEF write at the pins -> st_error."""
+    return 7 if NORTH else 6 + 2 * position
 
 
 def flat_path(builder, path=0, delay=0, step=0):
@@ -35,6 +57,30 @@ def started(seed=1):
 
 def words_at(builder):
     return {c: (w.i, w.q) for c, w in enumerate(builder.words) if w.valid and w.rst_n}
+
+
+# ---- build selection ------------------------------------------------------
+
+@pytest.mark.parametrize("environment, build", [
+    ({}, "release"),
+    ({"LONDRINA_PATHS": "1"}, "release"),
+    ({"LONDRINA_PATHS": "2"}, "dual"),
+    ({"LONDRINA_PATHS": "2", "LONDRINA_BUILD": ""}, "dual"),
+    ({"LONDRINA_BUILD": "north"}, "north"),
+    ({"LONDRINA_PATHS": "2", "LONDRINA_BUILD": "north"}, "north"),
+])
+def test_build_selection(environment, build):
+    assert T.select_build(environment) == build
+
+
+@pytest.mark.parametrize("environment", [
+    {"LONDRINA_PATHS": "3"},
+    {"LONDRINA_BUILD": "south"},
+    {"LONDRINA_PATHS": "1", "LONDRINA_BUILD": "north"},
+])
+def test_build_selection_refuses(environment):
+    with pytest.raises(ValueError):
+        T.select_build(environment)
 
 
 # ---- resampler ------------------------------------------------------------
@@ -60,6 +106,11 @@ def test_pipeline_follows_the_latency_table():
     assert T.PIPELINE == LATENCY
 
 
+def test_every_partition_sees_the_same_lane_cycles():
+    hops = {T.broadcast_hops(k) + T.result_hops(k) for k in range(T.PARTITIONS)}
+    assert hops == {2 if NORTH else 4}
+
+
 @pytest.mark.parametrize("delay", [0, 1, 254])
 def test_marker_latency(delay):
     builder = started()
@@ -75,6 +126,21 @@ def test_marker_latency(delay):
     assert result.expect[cycle + LATENCY + delay] == (1, 2000, 0)
 
 
+@pytest.mark.parametrize("partition", range(T.PARTITIONS))
+def test_marker_latency_is_the_same_in_every_partition(partition):
+    path = partition * T.PATHS + T.PATHS - 1
+    builder = started()
+    flat_path(builder, path, 3)
+    builder.source = silence
+    settle(builder, enable(builder, path))
+    builder.run(100)
+    cycle = builder.mark((1000, 0))
+    builder.run(40)
+    result = simulate(builder.words)
+    nonzero = [c for c in range(cycle, len(builder.words)) if result.expect[c][1]]
+    assert nonzero == [cycle + LATENCY + 3]
+
+
 def test_dense_words_at_half_ratio_overrun():
     builder = started()
     builder.mode = DENSE
@@ -88,7 +154,7 @@ def test_dense_words_at_half_ratio_overrun():
     # in steady state every other word is dropped and the buffer stays full
     late = [c for c in drops if c > drops[0] + 40]
     assert all(b - a == 2 for a, b in zip(late, late[1:]))
-    checked = resampler.arrivals[-1] + T.PIN_REGISTER - resampler.c0 - T.ACCUMULATOR_STAGE
+    checked = resampler.arrivals[-1] + T.INPUT_REGISTER - resampler.c0 - T.ACCUMULATOR_STAGE
     assert len(resampler.words) - resampler.accumulator.n(checked) <= T.BUFFER_WORDS - 1
 
 
@@ -143,6 +209,22 @@ def test_ratio_applies_from_step_t_minus_c0():
     assert resampler.accumulator.ratios[step] == 0x2000_0000
 
 
+# ---- lanes ----------------------------------------------------------------
+
+@pytest.mark.parametrize("partition", range(T.PARTITIONS))
+def test_gain_write_reaches_its_partition(partition):
+    path = partition * T.PATHS
+    builder = started()
+    builder.run(20)
+    builder.send(P.gain(path, 0x1234))
+    builder.drain()
+    last = builder.cycle - 1
+    builder.run(20)
+    result = simulate(builder.words)
+    gain = result.epochs[0].partitions[partition].paths[0].gain
+    assert gain.changes() == [(last + configuration_offset(partition), 0x1234)]
+
+
 # ---- delay line -----------------------------------------------------------
 
 def test_delay_reads_zero_until_d_plus_one_samples():
@@ -175,10 +257,10 @@ def test_delay_change_takes_effect_three_cycles_after_bc_in():
     builder.run(60)
     result = simulate(builder.words)
     words = words_at(builder)
-    bc_in = last + T.LANE_ISSUE + T.BROADCAST_HOP
+    bc_in = last + T.LANE_ISSUE + T.broadcast_hops(0)
     first_read_register = bc_in + 3
     for cycle in range(last, last + 50):
-        read_register = cycle - T.SUM_STAGES - 3 * T.RESULT_HOP - T.CMUL_STAGES
+        read_register = cycle - T.SUM_STAGES - T.result_hops(0) - T.CMUL_STAGES
         delay = 20 if read_register >= first_read_register else 10
         i, q = words[cycle - T.PIPELINE - delay]
         assert result.expect[cycle] == (1, 2 * i, 2 * q)
@@ -231,18 +313,19 @@ def test_enable_while_enabled_is_no_restart():
     assert len(result.epochs[0].partitions[0].paths[0].runs) == 1
 
 
-def test_disabled_path_contributes_zero():
+@pytest.mark.parametrize("partition", range(T.PARTITIONS))
+def test_disabled_path_contributes_zero(partition):
+    path = partition * T.PATHS
     builder = started()
-    flat_path(builder, 0)
-    settle(builder, enable(builder, 0))
+    flat_path(builder, path)
+    settle(builder, enable(builder, path))
     builder.run(50)
-    builder.send(P.enable(0, 0))
+    builder.send(P.enable(path, 0))
     builder.drain()
     last = builder.cycle - 1
     builder.run(60)
     result = simulate(builder.words)
-    off = last + T.LANE_ISSUE + T.BROADCAST_HOP + T.CONFIG_REGISTER
-    first_zero = off + T.CMUL_STAGES + 3 * T.RESULT_HOP + T.SUM_STAGES
+    first_zero = last + DISABLE
     assert any(result.expect[c][1] for c in range(first_zero - 10, first_zero))
     assert all(result.expect[c][1:] == (0, 0) for c in range(first_zero, len(builder.words)))
 
@@ -278,7 +361,7 @@ def test_trajectory_write_between_bounds_is_a_hazard():
     flat_path(builder, 0)
     first = enable(builder, 0)
     bc_in = first - T.CONFIG_REGISTER
-    builder.until(bc_in + 10 - T.LANE_ISSUE - T.BROADCAST_HOP - 5)
+    builder.until(bc_in + 10 - T.LANE_ISSUE - T.broadcast_hops(0) - 5)
     builder.send(P.traj(0, 2, 5, 5))
     builder.drain()
     builder.run(200)
@@ -340,7 +423,7 @@ def test_ready_reaches_valid_three_cycles_later():
 
 # ---- error timing ---------------------------------------------------------
 
-def test_decoder_error_reaches_st_error_four_cycles_later():
+def test_decoder_error_reaches_st_error():
     builder = started()
     builder.run(10)
     builder.send([(1, 0x90)])
@@ -348,22 +431,46 @@ def test_decoder_error_reaches_st_error_four_cycles_later():
     header = builder.cycle - 1
     builder.run(10)
     result = simulate(builder.words)
-    assert result.st_error_from == header + 4
+    assert result.st_error_from == header + DECODER_ERROR
 
 
-def test_partition_error_climbs_down_the_status_lane():
+def test_overrun_reaches_st_error():
     builder = started()
-    top = (T.PARTITIONS - 1) * T.PATHS
-    flat_path(builder, top)
-    enable(builder, top)
+    builder.mode = DENSE
+    builder.send(P.ratio(0x2000_0000))
+    builder.run(200)
+    result = simulate(builder.words)
+    accepted = set(result.epochs[0].resampler.arrivals)
+    dropped = min(c for c, w in enumerate(builder.words) if w.valid and w.rst_n and c not in accepted
+                  and c >= builder.release + T.LINK_IGNORED)
+    assert result.st_error_from == dropped + OVERRUN_ERROR
+
+
+def test_underrun_reaches_st_error():
+    builder = started()
+    builder.run(100)
+    gap = builder.cycle
+    builder.mode = SILENT
+    builder.run(4)
+    builder.mode = CONTRACT
+    builder.run(30)
+    result = simulate(builder.words)
+    assert result.st_error_from == gap + UNDERRUN_ERROR
+
+
+@pytest.mark.parametrize("partition", range(T.PARTITIONS))
+def test_partition_error_reaches_st_error(partition):
+    builder = started()
+    path = partition * T.PATHS
+    flat_path(builder, path)
+    enable(builder, path)
     builder.run(5)
-    builder.send(P.coef(top, 0, 1))
+    builder.send(P.coef(path, 0, 1))
     builder.drain()
     last = builder.cycle - 1
     builder.run(20)
     result = simulate(builder.words)
-    bc_in = last + T.LANE_ISSUE + T.BROADCAST_HOP * 4
-    assert result.st_error_from == bc_in + 1 + 3 + 1
+    assert result.st_error_from == last + partition_error_offset(partition)
 
 
 def test_input_lost_after_a_long_gap():
@@ -390,7 +497,7 @@ def fast_path(write=None):
     builder.drain()
     enable(builder, 0)
     if write is not None:
-        landed = write - T.LANE_ISSUE - T.BROADCAST_HOP
+        landed = write - T.LANE_ISSUE - T.broadcast_hops(0)
         builder.until(landed - 6 + 1)
         builder.send(P.traj(0, 8, 20000, 20000))
         builder.drain()

@@ -8,7 +8,7 @@ import pytest
 
 from model import timing as T
 from model.channel import Word, simulate
-from model.make_cases import CASE_ROOT as CASES
+from model.make_cases import CASE_ROOT as CASES, marker_latencies
 from model.packets import T_COEF, T_ENABLE
 from model.signals import interpolator
 
@@ -50,7 +50,7 @@ def foreign_coefficient_writes(result):
         if write.target != T_COEF:
             continue
         owner = write.path // T.PATHS
-        for position in enabled_at(result, cycle + T.BROADCAST_HOP * (1 + owner)) - {owner}:
+        for position in enabled_at(result, cycle + T.broadcast_hops(owner)) - {owner}:
             found.append((cycle, owner, position))
     return found
 
@@ -138,9 +138,25 @@ def test_workload_programs_every_path_apart():
     assert len(set(first)) == len(first)
 
 
+# ---- latency markers ------------------------------------------------------
+
+# The bench's figure is the worst latency less the delay over every marker.
+WORST_EXCESS = {"release": 19, "dual": 20, "north": 19}
+
+
+def test_markers_give_the_build_worst_latency():
+    excess = []
+    for name in ("workload", "ratio_half"):
+        lines = (CASES / name / "meta.txt").read_text().splitlines()
+        markers = [tuple(int(field) for field in line.split()[1:]) for line in lines if line.startswith("marker ")]
+        assert markers, name
+        excess += [latency - delay for _, delay, latency in marker_latencies(replay(name), markers)]
+    assert max(excess) == WORST_EXCESS[T.BUILD]
+
+
 # ---- two paths per partition ----------------------------------------------
 
-dual = pytest.mark.skipif(T.PATHS != 2, reason="cases of the dual-path build")
+dual = pytest.mark.skipif(T.PATHS != 2, reason="cases at two paths per partition")
 
 
 @dual
@@ -162,10 +178,12 @@ def test_idle_path_write_is_the_first_error():
     assert first[1] == "coefficient write while enabled"
     cycle = max(c for c, w in result.epochs[-1].writes if w.target == T_COEF and w.path == 7)
     paths = paths_of(result)
-    landed = cycle + 4 * T.BROADCAST_HOP
+    landed = cycle + T.broadcast_hops(3)
     assert paths[6].enable.at(landed) and not paths[7].enable.at(landed)
+
+    # the error climbs three status registers at the dual-path build and none at the north build
     last_byte = cycle - T.LANE_ISSUE
-    assert first[0] == last_byte + 6 + 2 * 3
+    assert first[0] == last_byte + {"dual": 6 + 2 * 3, "north": 7}[T.BUILD]
 
 
 @dual
