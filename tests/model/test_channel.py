@@ -16,17 +16,18 @@ FLAT = [(16384, 0)] * 10
 
 # Cycle relations counted from the pins: latency less the delay; the last
 # byte of a bad header, a dropped word and the first cycle of a gap in the
-# input to st_error; the last byte of ENABLE 0 to the first zero macro word.
+# input to st_error; the last byte of ENABLE 0 to the first zero macro word,
+# and of DELAY to the first macro word that uses it.
 # The two-path sum takes a second cycle. The north build's one-hop lanes save
 # two of the four lane cycles, its link register adds one to everything that
 # comes from the pins, and its north status register one to the top's errors.
 RELATIONS = {
-    #          latency  decoder  overrun  underrun  disable
-    "release": (19,     4,       3,       6,        11),
-    "dual":    (20,     4,       3,       6,        12),
-    "north":   (19,     6,       5,       8,        11),
+    #          latency  decoder  overrun  underrun  disable  delay
+    "release": (19,     4,       3,       6,        11,      13),
+    "dual":    (20,     4,       3,       6,        12,      14),
+    "north":   (19,     6,       5,       8,        11,      13),
 }
-LATENCY, DECODER_ERROR, OVERRUN_ERROR, UNDERRUN_ERROR, DISABLE = RELATIONS[T.BUILD]
+LATENCY, DECODER_ERROR, OVERRUN_ERROR, UNDERRUN_ERROR, DISABLE, DELAY_USED = RELATIONS[T.BUILD]
 NORTH = T.BUILD == "north"
 
 
@@ -263,6 +264,25 @@ def test_delay_change_takes_effect_three_cycles_after_bc_in():
         read_register = cycle - T.SUM_STAGES - T.result_hops(0) - T.CMUL_STAGES
         delay = 20 if read_register >= first_read_register else 10
         i, q = words[cycle - T.PIPELINE - delay]
+        assert result.expect[cycle] == (1, 2 * i, 2 * q)
+
+
+@pytest.mark.parametrize("partition", range(T.PARTITIONS))
+def test_delay_change_reaches_the_macro_alike_in_every_partition(partition):
+    path = partition * T.PATHS
+    builder = started()
+    flat_path(builder, path, 10)
+    settle(builder, enable(builder, path))
+    builder.run(100)
+    builder.send(P.delay(path, 20))
+    builder.drain()
+    last = builder.cycle - 1
+    builder.run(60)
+    result = simulate(builder.words)
+    words = words_at(builder)
+    for cycle in range(last, last + 50):
+        delay = 20 if cycle >= last + DELAY_USED else 10
+        i, q = words[cycle - LATENCY - delay]
         assert result.expect[cycle] == (1, 2 * i, 2 * q)
 
 
