@@ -27,11 +27,17 @@ scan-shift:
 # ---- reset from unknown state ------------------------------------------------
 # The RTL with the macro's behavioral model in place of its black box, the
 # kit's functional SRAM models and the clock gate's cell model.
+# A build with modules of its own names them in PG_MODULE, TOP_MODULES and
+# TOP_REPLACED, and the bench follows its top's hierarchy.
+PG_MODULE      ?= rtl/pathgroup/pathgroup.sv
+TOP_MODULES    ?=
+TOP_REPLACED   ?=
 RESET_SIM      := $(BUILD)/reset_sim
 RESET_RTL      := $(PACKAGE) \
                   $(filter-out rtl/common/londrina_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
-                  $(sort $(wildcard rtl/pathgroup/*.sv)) \
-                  $(filter-out rtl/top/dacser.sv,$(sort $(wildcard rtl/top/*.sv)))
+                  $(patsubst rtl/pathgroup/pathgroup.sv,$(PG_MODULE),$(sort $(wildcard rtl/pathgroup/*.sv))) \
+                  $(sort $(filter-out rtl/top/dacser.sv $(TOP_REPLACED),$(wildcard rtl/top/*.sv)) $(TOP_MODULES))
+RESET_TOP      := $(if $(filter north,$(FLOORPLAN)),RESET_X_NORTH)
 RESET_SRAMS    := RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal \
                   RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
                   RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
@@ -49,7 +55,7 @@ reset-x:
 	@for file in $(RESET_FILES); do test -f $$file || { echo "missing $$file"; exit 1; }; done
 	@printf '%s\n' $(RESET_FILES) > $(RESET_SIM)/files.f
 	$(SIM_RUN) --top reset_x_tb --files $(RESET_SIM)/files.f --define FUNCTIONAL \
-	    $(if $(RESET_X_DEFINE),--define $(RESET_X_DEFINE)) 2>&1 | tee $(RESET_SIM)/simulation.log
+	    $(if $(RESET_TOP),--define $(RESET_TOP)) $(if $(RESET_X_DEFINE),--define $(RESET_X_DEFINE)) 2>&1 | tee $(RESET_SIM)/simulation.log
 	@grep -q "^RESET X PASS" $(RESET_SIM)/simulation.log
 
 .PHONY: scan-shift reset-x

@@ -48,7 +48,22 @@ module reset_x_tb;
 
 `ifdef RESET_X_STATUS_UNRESET
   // Bad input on purpose: the status registers never see the reset.
+`ifdef RESET_X_NORTH
+  initial force dut.u_status_source.rst_n = 1'b1;
+  initial force dut.u_status_output.rst_n = 1'b1;
+`else
   initial force dut.u_status.rst_n = 1'b1;
+`endif
+`endif
+
+  // ---- last partition on the broadcast ---------------------------------------
+`ifdef RESET_X_NORTH
+  // The broadcast runs down the strip, so u_pg0 takes it last.
+  localparam string LAST_PARTITION = "u_pg0";
+  wire broadcast_last = dut.u_pg0.bc_in_valid;
+`else
+  localparam string LAST_PARTITION = "u_pg3";
+  wire broadcast_last = dut.u_pg3.bc_out_valid;
 `endif
 
   // ---- checks ----------------------------------------------------------------
@@ -75,10 +90,22 @@ module reset_x_tb;
     check("u_pg1.rs_out_valid", 32'(dut.u_pg1.rs_out_valid), cycle);
     check("u_pg2.rs_out_valid", 32'(dut.u_pg2.rs_out_valid), cycle);
     check("u_pg3.rs_out_valid", 32'(dut.u_pg3.rs_out_valid), cycle);
+`ifdef RESET_X_NORTH
+    check("u_pg0.bc_in_valid", 32'(dut.u_pg0.bc_in_valid), cycle);
+    check("u_pg1.bc_in_valid", 32'(dut.u_pg1.bc_in_valid), cycle);
+    check("u_pg2.bc_in_valid", 32'(dut.u_pg2.bc_in_valid), cycle);
+    check("u_pg3.bc_in_valid", 32'(dut.u_pg3.bc_in_valid), cycle);
+    check("u_pg0.link_in_valid", 32'(dut.u_pg0.link_in_valid), cycle);
+    check("u_link_register.word_valid", 32'(dut.u_link_register.word_valid), cycle);
+    check("u_result_register.rs_valid", 32'(dut.u_result_register.rs_valid), cycle);
+    check("u_status_source.lane_ready", 32'(dut.u_status_source.lane_ready), cycle);
+    check("u_status_source.lane_error", 32'(dut.u_status_source.lane_error), cycle);
+`else
     check("u_pg0.bc_out_valid", 32'(dut.u_pg0.bc_out_valid), cycle);
     check("u_pg1.bc_out_valid", 32'(dut.u_pg1.bc_out_valid), cycle);
     check("u_pg2.bc_out_valid", 32'(dut.u_pg2.bc_out_valid), cycle);
     check("u_pg3.bc_out_valid", 32'(dut.u_pg3.bc_out_valid), cycle);
+`endif
     check("u_pg0.sd_out_ready", 32'(dut.u_pg0.sd_out_ready), cycle);
     check("u_pg1.sd_out_ready", 32'(dut.u_pg1.sd_out_ready), cycle);
     check("u_pg2.sd_out_ready", 32'(dut.u_pg2.sd_out_ready), cycle);
@@ -134,13 +161,13 @@ module reset_x_tb;
     end
 
     if (valid_seen == 0) begin
-      $error("no broadcast sample reached u_pg3 in %0d cycles", RUN_CYCLES);
+      $error("no broadcast sample reached %s in %0d cycles", LAST_PARTITION, RUN_CYCLES);
     end
     if (errors != 0) begin
       $error("RESET X FAIL: %0d unknown control outputs", errors);
     end else begin
-      $display("RESET X PASS: %0d reset cycles, %0d cycles after release, %0d link words, %0d broadcast samples at u_pg3, %0d macro words",
-               RESET_CYCLES, RUN_CYCLES, valid_words, valid_seen, dac_words);
+      $display("RESET X PASS: %0d reset cycles, %0d cycles after release, %0d link words, %0d broadcast samples at %s, %0d macro words",
+               RESET_CYCLES, RUN_CYCLES, valid_words, valid_seen, LAST_PARTITION, dac_words);
     end
     $finish;
   end
@@ -151,7 +178,7 @@ module reset_x_tb;
   always @(posedge clk) begin
     #(PERIOD_NS - 0.1);
     check_outputs(sampled);
-    if (dut.u_pg3.bc_out_valid === 1'b1) begin
+    if (broadcast_last === 1'b1) begin
       valid_seen++;
     end
     if (dut.u_dac.VALID === 1'b1) begin
