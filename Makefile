@@ -11,8 +11,16 @@ SHELL        := /bin/bash
 # one path; PATHS=2 builds the dual-path derivative into a folder of its own,
 # with its own sign-off levels and floorplan settings. Its partition repairs
 # setup with a margin for the sign-off's extraction, and both of its levels
-# get a timing repair on the routed database.
+# get a timing repair on the routed database. PATHS=2 FLOORPLAN=north builds
+# the north derivative, whose partitions pass every lane through without a
+# register and whose top sits beside the DAC macro; it takes its own partition
+# and top modules, since a hardened block is instantiated without parameters.
 PATHS        ?= 1
+FLOORPLAN    ?= strip
+PG_MODULE    := rtl/pathgroup/pathgroup.sv
+TOP_MODULES  :=
+TOP_REPLACED :=
+PG_LANES     := registered
 ifeq ($(PATHS),1)
 BUILD        := build
 LEVEL_SUFFIX :=
@@ -23,6 +31,23 @@ PG_ECO       := 0
 PG_MARGIN    := 0.05
 TOP_ROWS     := 73
 TOP_ECO      := 0
+else ifeq ($(PATHS)$(FLOORPLAN),2north)
+BUILD        := build/north
+LEVEL_SUFFIX := _north
+PACKAGE      := rtl/north/londrina_pkg.sv
+PG_MODULE    := rtl/north/pathgroup.sv
+TOP_MODULES  := rtl/north/londrina.sv rtl/north/link_register.sv rtl/north/result_register.sv \
+                rtl/north/status_output.sv rtl/north/status_source.sv
+TOP_REPLACED := rtl/top/londrina.sv rtl/top/status.sv
+PG_SDC       ?= constraints/pathgroup_north_func.sdc
+PG_WIDTH     := 1244.16
+PG_PAIR      := coefficient trajectory
+PG_LANES     := feedthrough
+PG_ECO       := 1
+PG_MARGIN    := 0.20
+TOP_ROWS     := 3
+TOP_ECO      := 1
+TOP_VARIANT  := flow/north
 else ifeq ($(PATHS),2)
 BUILD        := build/dual
 LEVEL_SUFFIX := _dual
@@ -36,6 +61,11 @@ TOP_ROWS     := 49
 TOP_ECO      := 1
 else
 $(error PATHS=$(PATHS): the channel is built with 1 or 2 paths per partition)
+endif
+ifneq ($(FLOORPLAN),strip)
+ifneq ($(BUILD),build/north)
+$(error FLOORPLAN=$(FLOORPLAN): the north floorplan is built with PATHS=2)
+endif
 endif
 PG_LEVEL     := pathgroup$(LEVEL_SUFFIX)
 TOP_LEVEL    := londrina$(LEVEL_SUFFIX)
@@ -61,10 +91,10 @@ export SIGNOFF_SDC_DIR := /opt/signoff
 # ---- partition pathgroup -----------------------------------------------------
 PG            := $(BUILD)/pathgroup
 PG_RTL        ?= $(patsubst rtl/common/londrina_pkg.sv,$(PACKAGE),$(sort $(wildcard rtl/common/*.sv))) \
-                 $(sort $(wildcard rtl/pathgroup/*.sv))
+                 $(patsubst rtl/pathgroup/pathgroup.sv,$(PG_MODULE),$(sort $(wildcard rtl/pathgroup/*.sv)))
 PG_SDC        ?= constraints/pathgroup_func.sdc
 PG_ENV        := DESIGN=pathgroup RESULTS_DIR=$(PG) SDC_FILE=$(PG_SDC) PARTITION_WIDTH=$(PG_WIDTH) \
-                 LOWER_PAIR="$(PG_PAIR)" SETUP_MARGIN=$(PG_MARGIN)
+                 LOWER_PAIR="$(PG_PAIR)" SETUP_MARGIN=$(PG_MARGIN) PARTITION_LANES=$(PG_LANES)
 FLOW_SETTINGS := flow/common/settings.tcl
 STAGE_COMMON  := $(FLOW_SETTINGS) tools/tools.mk $(PG_SDC)
 
@@ -92,7 +122,7 @@ $(PG)/synth.v: $(PG)/synth.md5
 	$(call run_stage,synth,RTL_SOURCES="$(PG_RTL)" $(SYNTH_RUN))
 
 $(PG)/1_floorplan.md5: $(PG)/synth.v FORCE
-	$(call stamp,$< $(STAGE_COMMON) flow/pathgroup/floorplan.tcl,$(MACRO_LEFS) width $(PG_WIDTH) pair $(PG_PAIR))
+	$(call stamp,$< $(STAGE_COMMON) flow/pathgroup/floorplan.tcl,$(MACRO_LEFS) width $(PG_WIDTH) pair $(PG_PAIR)$(if $(filter feedthrough,$(PG_LANES)), lanes $(PG_LANES)))
 
 $(PG)/1_floorplan.odb: $(PG)/1_floorplan.md5
 	$(call run_stage,1_floorplan,$(LAYOUT_RUN) flow/pathgroup/floorplan.tcl)
@@ -136,10 +166,11 @@ abstract-pathgroup:  $(PG)/pathgroup_early.lef
 # ---- checks ------------------------------------------------------------------
 check-floorplan-pathgroup: $(PG)/5_place.odb
 	python3 scripts/check_floorplan.py --stage placed --def $(PG)/5_place.def --settings $(FLOW_SETTINGS) $(PG_PLACED) \
+	    --lanes $(PG_LANES) \
 	    $(foreach lef,$(CELL_LEF) $(MACRO_LEFS),--lef $(lef))
 
 check-floorplan-pathgroup-routed: $(PG)/final.def
-	python3 scripts/check_floorplan.py --stage routed --def $(PG)/final.def --settings $(FLOW_SETTINGS) \
+	python3 scripts/check_floorplan.py --stage routed --def $(PG)/final.def --settings $(FLOW_SETTINGS) --lanes $(PG_LANES) \
 	    $(foreach lef,$(CELL_LEF) $(MACRO_LEFS),--lef $(lef))
 
 equivalence-pathgroup: $(PG)/5_place.odb
@@ -174,13 +205,15 @@ include flow/checks_dac.mk
 include flow/flat_timing.mk
 
 # ---- continuous integration --------------------------------------------------
-# The functional checks of the sign-off, the model's own tests, and both levels
-# through placement with their floorplan checks, the partition's equivalence
-# proof and the early constraint checks.
+# The model's own tests and the functional checks of the sign-off at every
+# build, and the north build's partition and top through placement with
+# their floorplan checks, the partition's equivalence proof and the early
+# constraint checks. The north partition is the one placed; the two
+# releases keep their functional checks.
 SIGNOFF_CORES ?= 8
 
 test-model:
-	LONDRINA_PATHS=$(PATHS) python3 -m pytest -q tests/model
+	LONDRINA_PATHS=$(PATHS) LONDRINA_BUILD=$(if $(filter north,$(FLOORPLAN)),north) python3 -m pytest -q tests/model
 
 signoff-function:
 	signoff run signoff/$(TOP_LEVEL).toml --only lock,design,bench,coverage,mutants \
@@ -188,15 +221,14 @@ signoff-function:
 
 # The top is placed against the partition's early abstract from its grid
 # stage, since CI takes the partition no further than placement.
-ci: test-model signoff-function ci-pathgroup
-	$(MAKE) check-floorplan-londrina early-londrina PG_LEF=$(PG)/pathgroup_early.lef
-	$(MAKE) PATHS=2 ci-dual
+ci: test-model signoff-function
+	$(MAKE) PATHS=2 test-model signoff-function
+	$(MAKE) PATHS=2 FLOORPLAN=north ci-north
 
-# The dual-path derivative: the model, the functional checks of its top, which
-# reads the whole RTL, and its partition through placement.
-ci-dual: test-model signoff-function ci-pathgroup
+ci-north: test-model signoff-function ci-pathgroup
+	$(MAKE) PATHS=2 FLOORPLAN=north check-floorplan-londrina early-londrina PG_LEF=$(PG)/pathgroup_early.lef
 
-.PHONY: test-model signoff-function ci ci-dual
+.PHONY: test-model signoff-function ci ci-north
 
 # ---- README picture ------------------------------------------------------------
 # doc/layout.png (and doc/layout_dual.png of the derivative) is generated

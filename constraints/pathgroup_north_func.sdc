@@ -32,9 +32,11 @@ set_load 0.020 [all_outputs]
 # from end to end, so the budgets follow the lane, not the partition edge.
 # One set holds at all four placements: a lane input that feeds a register
 # takes its latest arrival (after three feedthroughs) for setup and its
-# earliest for hold, and each feedthrough arc is held between 0.15 and 1.00 ns
-# by the output delay that the lane's input delay leaves. The derivation is in
-# the specification's section on the north derivative.
+# earliest for hold, and each feedthrough arc is held under 1.00 ns by the
+# output delay that the lane's input delay leaves. Only the input link needs
+# a minimum (0.15 ns) on its arcs, since it is launched from the bottom row
+# and captured in the north region, whose clock is the later; the derivation
+# is in the specification's section on the north derivative.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
@@ -42,7 +44,7 @@ set outside [at_mean_arrival clk]
 set_input_delay  {*}$outside -max 4.80  [get_ports {bc_in_* sd_in_* pg_id_in*}]
 set_input_delay  {*}$outside -min 0.0   [get_ports {bc_in_* sd_in_* pg_id_in*}]
 set_output_delay {*}$outside -max 1.25  [get_ports {bc_out_* sd_out_* pg_id_out*}]
-set_output_delay {*}$outside -min -0.10 [get_ports {bc_out_* sd_out_* pg_id_out*}]
+set_output_delay {*}$outside -min 0.0   [get_ports {bc_out_* sd_out_* pg_id_out*}]
 
 # input link, from the bottom row up to the north region
 set_input_delay  {*}$outside -max 4.30  [get_ports link_in_*]
@@ -67,7 +69,7 @@ foreach lane {rs_out_i rs_out_q} {
 set_input_delay  {*}$outside -max 5.55  [get_ports rs_in_*]
 set_input_delay  {*}$outside -min 0.50  [get_ports rs_in_*]
 set_output_delay {*}$outside -max 0.50  $passed_results
-set_output_delay {*}$outside -min -0.60 $passed_results
+set_output_delay {*}$outside -min -0.50 $passed_results
 
 # The north region's tree is clocked up to 0.5 ns after the partitions, so
 # the own results leave no earlier than that for its register's hold.

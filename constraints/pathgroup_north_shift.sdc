@@ -31,7 +31,7 @@ set outside [at_mean_arrival clk]
 set_input_delay  {*}$outside -max 4.80  [get_ports {bc_in_* sd_in_* pg_id_in*}]
 set_input_delay  {*}$outside -min 0.0   [get_ports {bc_in_* sd_in_* pg_id_in*}]
 set_output_delay {*}$outside -max 1.25  [get_ports {bc_out_* sd_out_* pg_id_out*}]
-set_output_delay {*}$outside -min -0.10 [get_ports {bc_out_* sd_out_* pg_id_out*}]
+set_output_delay {*}$outside -min 0.0   [get_ports {bc_out_* sd_out_* pg_id_out*}]
 
 # input link, from the bottom row up to the north region
 set_input_delay  {*}$outside -max 4.30  [get_ports link_in_*]
@@ -56,7 +56,7 @@ foreach lane {rs_out_i rs_out_q} {
 set_input_delay  {*}$outside -max 5.55  [get_ports rs_in_*]
 set_input_delay  {*}$outside -min 0.50  [get_ports rs_in_*]
 set_output_delay {*}$outside -max 0.50  $passed_results
-set_output_delay {*}$outside -min -0.60 $passed_results
+set_output_delay {*}$outside -min -0.50 $passed_results
 
 # The north region's tree is clocked up to 0.5 ns after the partitions, so
 # the own results leave no earlier than that for its register's hold.

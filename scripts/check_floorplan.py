@@ -115,16 +115,18 @@ def edge_of(place, die):
     return "inside"
 
 
-def wanted_edge(port):
+def wanted_edge(port, lanes):
     match = re.fullmatch(r"scan_(in|out)\[(\d+)\]", port)
     if match:
         upward = int(match.group(2)) < CHAINS // 2
         entering = match.group(1) == "in"
         return "bottom" if upward == entering else "top"
-    if port.startswith("sd_in_"):
-        return "top"
-    if port.startswith("sd_out_"):
-        return "bottom"
+    downward = ("sd_",) if lanes == "registered" else ("sd_", "bc_")
+    for prefix in downward:
+        if port.startswith(prefix + "in_"):
+            return "top"
+        if port.startswith(prefix + "out_"):
+            return "bottom"
     base = port.split("[")[0]
     if re.search(r"_in(_|$)", base):
         return "bottom"
@@ -197,8 +199,8 @@ def check(args):
         edge = edge_of(place, die)
         if edge in ("left", "right", "inside"):
             faults.append(f"port {port} on the {edge} edge")
-        elif edge != wanted_edge(port):
-            faults.append(f"port {port} on the {edge} edge, not the {wanted_edge(port)}")
+        elif edge != wanted_edge(port, args.lanes):
+            faults.append(f"port {port} on the {edge} edge, not the {wanted_edge(port, args.lanes)}")
         if layer not in LAYERS:
             faults.append(f"port {port} on {layer}, above the partition's signal layers")
     for port, (layer, place) in pins.items():
@@ -270,6 +272,9 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--stage", choices=sorted(UTILIZATION_TARGET), required=True)
     parser.add_argument("--placed-target", type=float)
+    # The broadcast runs down through feedthrough partitions, so there its
+    # input is on the top edge.
+    parser.add_argument("--lanes", choices=["registered", "feedthrough"], default="registered")
     try:
         faults = check(parser.parse_args())
     except OSError as error:

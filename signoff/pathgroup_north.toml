@@ -52,8 +52,8 @@ reason = "test_mode is in the partition's port list for the chip's test controll
 # ---- port budgets -----------------------------------------------------------
 # Every lane passes through the partition without a register. A lane input
 # that feeds a register carries its latest arrival at any of the four
-# placements, and each feedthrough arc gets 0.15 to 1.00 ns from the output
-# delay that its input leaves. Shift keeps the same budgets, since each lane
+# placements, and each feedthrough arc gets at most 1.00 ns from the output
+# delay that its input leaves, and the input link's at least 0.15 ns. Shift keeps the same budgets, since each lane
 # is the same wire at any period. Named entries come first, and the last
 # entry covers the reset and the scan ports.
 [[timing.port]]
@@ -64,7 +64,7 @@ load_ff   = 20
 
 [[timing.port]]
 name      = ["bc_out_*", "sd_out_*", "pg_id_out*"]
-output_ns = [-0.1, 1.25]
+output_ns = [0.0, 1.25]
 driver    = "sg13g2_buf_4"
 load_ff   = 20
 
@@ -87,8 +87,8 @@ driver    = "sg13g2_buf_4"
 load_ff   = 20
 
 # Slot 0 of the result lane leaves this partition's own registers with 3.80
-# ns and a hold of -0.50 ns, slots 1 to 3 pass through with 0.50 and -0.60;
-# the entry holds the looser bound of each.
+# ns, slots 1 to 3 pass through with 0.50; both hold -0.50 ns against the
+# north region's later clock. The entry holds the looser bound of each.
 [[timing.port]]
 name      = ["rs_out_*"]
 output_ns = [-0.5, 0.5]

@@ -6,8 +6,13 @@
 
 TOP            := $(BUILD)/londrina
 TOP_FLOW       := flow/londrina
+# A build with its own top floorplan keeps the scripts that differ in
+# TOP_VARIANT; every other stage runs the top's common script.
+TOP_VARIANT    ?=
+top_script      = $(firstword $(wildcard $(if $(TOP_VARIANT),$(TOP_VARIANT)/$(1))) $(TOP_FLOW)/$(1))
 TOP_SDC        ?= constraints/londrina_func.sdc
-TOP_RTL        ?= $(PACKAGE) rtl/common/rst_sync.sv rtl/common/sync2.sv $(sort $(wildcard rtl/top/*.sv)) \
+TOP_RTL        ?= $(PACKAGE) rtl/common/rst_sync.sv rtl/common/sync2.sv \
+                  $(sort $(filter-out $(TOP_REPLACED),$(wildcard rtl/top/*.sv)) $(TOP_MODULES)) \
                   $(TOP)/pathgroup_blackbox.sv
 
 # ---- block views -------------------------------------------------------------
@@ -44,7 +49,7 @@ endef
 # ---- synthesis ---------------------------------------------------------------
 # The partitions are black boxes at the top: their ports are taken from the
 # partition's RTL, so the two never disagree.
-$(TOP)/pathgroup_blackbox.sv: rtl/pathgroup/pathgroup.sv
+$(TOP)/pathgroup_blackbox.sv: $(PG_MODULE)
 	@mkdir -p $(dir $@)
 	@{ echo '(* blackbox *)'; sed -n '/^module pathgroup/,/);/p' $<; echo 'endmodule'; } > $@
 
@@ -59,62 +64,62 @@ $(TOP)/synth.v: $(TOP)/synth.md5
 
 # ---- layout stages -----------------------------------------------------------
 $(TOP)/1_floorplan.md5: $(TOP)/synth.v $(PG_LEF) FORCE
-	$(call stamp,$< $(TOP_SDC) $(TOP_MACRO_LEFS) $(TOP_FLOW)/floorplan.tcl $(TOP_SETTINGS),input rows $(TOP_ROWS))
+	$(call stamp,$< $(TOP_SDC) $(TOP_MACRO_LEFS) $(call top_script,floorplan.tcl) $(TOP_SETTINGS),input rows $(TOP_ROWS))
 
 $(TOP)/1_floorplan.odb: $(TOP)/1_floorplan.md5
-	$(call top_stage,1_floorplan,$(LAYOUT_RUN) $(TOP_FLOW)/floorplan.tcl)
+	$(call top_stage,1_floorplan,$(LAYOUT_RUN) $(call top_script,floorplan.tcl))
 
 $(TOP)/2_pins.md5: $(TOP)/1_floorplan.odb FORCE
-	$(call stamp,$< $(TOP_FLOW)/pins.tcl $(TOP_SETTINGS))
+	$(call stamp,$< $(call top_script,pins.tcl) $(TOP_SETTINGS))
 
 $(TOP)/2_pins.odb: $(TOP)/2_pins.md5
-	$(call top_stage,2_pins,$(LAYOUT_RUN) $(TOP_FLOW)/pins.tcl)
+	$(call top_stage,2_pins,$(LAYOUT_RUN) $(call top_script,pins.tcl))
 
 $(TOP)/3_scan.md5: $(TOP)/2_pins.odb FORCE
-	$(call stamp,$< $(TOP_FLOW)/scan.tcl flow/common/scan_swap.tcl $(TOP_SETTINGS))
+	$(call stamp,$< $(call top_script,scan.tcl) flow/common/scan_swap.tcl $(TOP_SETTINGS))
 
 $(TOP)/3_scan.odb: $(TOP)/3_scan.md5
-	$(call top_stage,3_scan,$(TOP_CORES) $(LAYOUT_RUN) $(TOP_FLOW)/scan.tcl)
+	$(call top_stage,3_scan,$(TOP_CORES) $(LAYOUT_RUN) $(call top_script,scan.tcl))
 
 $(TOP)/4_pdn.md5: $(TOP)/3_scan.odb FORCE
-	$(call stamp,$< $(TOP_FLOW)/pdn.tcl $(TOP_SETTINGS))
+	$(call stamp,$< $(call top_script,pdn.tcl) $(TOP_SETTINGS))
 
 $(TOP)/4_pdn.odb: $(TOP)/4_pdn.md5
-	$(call top_stage,4_pdn,$(TOP_CORES) $(LAYOUT_RUN) $(TOP_FLOW)/pdn.tcl)
+	$(call top_stage,4_pdn,$(TOP_CORES) $(LAYOUT_RUN) $(call top_script,pdn.tcl))
 
 $(TOP)/5_place.md5: $(TOP)/4_pdn.odb FORCE
-	$(call stamp,$< $(TOP_SDC) $(TOP_MACRO_LIBS) $(TOP_FLOW)/place.tcl $(TOP_SETTINGS))
+	$(call stamp,$< $(TOP_SDC) $(TOP_MACRO_LIBS) $(call top_script,place.tcl) $(TOP_SETTINGS))
 
 $(TOP)/5_place.odb: $(TOP)/5_place.md5
-	$(call top_stage,5_place,$(TOP_CORES) $(LAYOUT_RUN) $(TOP_FLOW)/place.tcl)
+	$(call top_stage,5_place,$(TOP_CORES) $(LAYOUT_RUN) $(call top_script,place.tcl))
 
 $(TOP)/6_stitch.md5: $(TOP)/5_place.odb FORCE
-	$(call stamp,$< $(TOP_SDC) $(TOP_MACRO_LIBS) $(TOP_FLOW)/stitch.tcl $(TOP_SETTINGS))
+	$(call stamp,$< $(TOP_SDC) $(TOP_MACRO_LIBS) $(call top_script,stitch.tcl) $(TOP_SETTINGS))
 
 $(TOP)/6_stitch.odb: $(TOP)/6_stitch.md5
-	$(call top_stage,6_stitch,$(TOP_CORES) $(LAYOUT_RUN) $(TOP_FLOW)/stitch.tcl)
+	$(call top_stage,6_stitch,$(TOP_CORES) $(LAYOUT_RUN) $(call top_script,stitch.tcl))
 
 # ---- clock tree and routing --------------------------------------------------
-TOP_BACKEND    := $(TOP_SDC) $(TOP_MACRO_LIBS) $(TOP_MACRO_FAST) $(TOP_FLOW)/corners.tcl tools/layout_hooks.tcl \
+TOP_BACKEND    := $(TOP_SDC) $(TOP_MACRO_LIBS) $(TOP_MACRO_FAST) $(call top_script,corners.tcl) tools/layout_hooks.tcl \
                   $(TOP_SETTINGS)
 
 $(TOP)/7_cts.md5: $(TOP)/6_stitch.odb FORCE
-	$(call stamp,$< $(TOP_BACKEND) $(TOP_FLOW)/cts.tcl)
+	$(call stamp,$< $(TOP_BACKEND) $(call top_script,cts.tcl))
 
 $(TOP)/7_cts.odb: $(TOP)/7_cts.md5
-	$(call top_stage,7_cts,$(TOP_CORES) $(LAYOUT_RUN) $(TOP_FLOW)/cts.tcl)
+	$(call top_stage,7_cts,$(TOP_CORES) $(LAYOUT_RUN) $(call top_script,cts.tcl))
 
 $(TOP)/8_groute.md5: $(TOP)/7_cts.odb FORCE
-	$(call stamp,$< $(TOP_BACKEND) $(TOP_FLOW)/groute.tcl)
+	$(call stamp,$< $(TOP_BACKEND) $(call top_script,groute.tcl))
 
 $(TOP)/8_groute.odb: $(TOP)/8_groute.md5
-	$(call top_stage,8_groute,$(TOP_CORES) $(LAYOUT_RUN) $(TOP_FLOW)/groute.tcl)
+	$(call top_stage,8_groute,$(TOP_CORES) $(LAYOUT_RUN) $(call top_script,groute.tcl))
 
 $(TOP)/9_route.md5: $(TOP)/8_groute.odb FORCE
-	$(call stamp,$< $(TOP_BACKEND) $(TOP_FLOW)/route.tcl)
+	$(call stamp,$< $(TOP_BACKEND) $(call top_script,route.tcl))
 
 $(TOP)/9_route.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final_power.v &: $(TOP)/9_route.md5
-	$(call top_stage,9_route,$(TOP_CORES) $(LAYOUT_RUN) $(TOP_FLOW)/route.tcl)
+	$(call top_stage,9_route,$(TOP_CORES) $(LAYOUT_RUN) $(call top_script,route.tcl))
 
 # ---- routed ECO --------------------------------------------------------------
 # A build that sets TOP_ECO repairs timing on the routed top and routes the
@@ -124,10 +129,10 @@ ifeq ($(TOP_ECO),1)
 TOP_ROUTED     := 10_eco
 
 $(TOP)/10_eco.md5: $(TOP)/9_route.odb FORCE
-	$(call stamp,$< $(TOP_BACKEND) $(TOP_FLOW)/eco.tcl)
+	$(call stamp,$< $(TOP_BACKEND) $(call top_script,eco.tcl))
 
 $(TOP)/10_eco.odb: $(TOP)/10_eco.md5
-	$(call top_stage,10_eco,$(TOP_CORES) $(LAYOUT_RUN) $(TOP_FLOW)/eco.tcl)
+	$(call top_stage,10_eco,$(TOP_CORES) $(LAYOUT_RUN) $(call top_script,eco.tcl))
 else
 TOP_ROUTED     := 9_route
 endif
@@ -135,9 +140,9 @@ endif
 # ---- extracted timing by mode ------------------------------------------------
 TOP_MODES      := func shift
 
-$(TOP)/reports/timing_%.rpt: $(TOP)/$(TOP_ROUTED).odb $(TOP_FLOW)/timing.tcl constraints/londrina_%.sdc
+$(TOP)/reports/timing_%.rpt: $(TOP)/$(TOP_ROUTED).odb $(call top_script,timing.tcl) constraints/londrina_%.sdc
 	$(call top_stage,timing_$*,MODE=$* ROUTED_STAGE=$(TOP_ROUTED) SDC_FILE=constraints/londrina_$*.sdc $(TOP_CORES) $(LAYOUT_RUN) \
-	    $(TOP_FLOW)/timing.tcl)
+	    $(call top_script,timing.tcl))
 
 timing-londrina: $(foreach mode,$(TOP_MODES),$(TOP)/reports/timing_$(mode).rpt)
 
@@ -149,15 +154,15 @@ timing-londrina: $(foreach mode,$(TOP_MODES),$(TOP)/reports/timing_$(mode).rpt)
 TOP_CELL_GDS   := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
 TOP_SRAM_GDS   := $(foreach m,$(SRAMS),$(call sram_view,$(m),gds,.gds))
 
-$(TOP)/final.gds: $(TOP)/final.def $(TOP)/$(TOP_ROUTED).odb $(PG_GDS) $(TOP_FLOW)/merge_gds.py
-	$(call top_stage,gds,python3 $(TOP_FLOW)/merge_gds.py --def $< --gds $@ \
+$(TOP)/final.gds: $(TOP)/final.def $(TOP)/$(TOP_ROUTED).odb $(PG_GDS) $(call top_script,merge_gds.py)
+	$(call top_stage,gds,python3 $(call top_script,merge_gds.py) --def $< --gds $@ \
 	    --tech $(PLATFORM_DIR)/sg13g2.lyt --map $(PLATFORM_DIR)/sg13g2.map \
 	    $(foreach lef,$(TECH_LEF) $(CELL_LEF) $(TOP_MACRO_LEFS),--lef $(lef)) \
 	    $(foreach gds,$(TOP_CELL_GDS) $(TOP_SRAM_GDS) $(PG_GDS),--cells $(gds)) --black-box dacser)
 
-$(TOP)/routed.png: $(TOP)/final.def $(TOP)/$(TOP_ROUTED).odb $(TOP_FLOW)/picture.tcl
+$(TOP)/routed.png: $(TOP)/final.def $(TOP)/$(TOP_ROUTED).odb $(call top_script,picture.tcl)
 	$(call top_stage,routed_picture,DEF_FILE=$< IMAGE_FILE=$@ SHOW_WIRES=1 QT_QPA_PLATFORM=offscreen \
-	    openroad -gui -exit $(TOP_FLOW)/picture.tcl)
+	    openroad -gui -exit $(call top_script,picture.tcl))
 
 signoff-londrina: $(TOP)/final.gds $(TOP)/final.def $(TOP)/synth.v
 	signoff run signoff/$(TOP_LEVEL).toml -j 8 --out $(BUILD)/signoff/londrina
@@ -171,9 +176,9 @@ gds-londrina:       $(TOP)/final.gds $(TOP)/routed.png
 
 # The router's own databases are not readable by the picture tool, so the
 # picture is drawn from the DEF.
-$(TOP)/placed.png: $(TOP)/6_stitch.odb $(TOP_FLOW)/picture.tcl
+$(TOP)/placed.png: $(TOP)/6_stitch.odb $(call top_script,picture.tcl)
 	$(call top_stage,picture,DEF_FILE=$(TOP)/6_stitch.def IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen \
-	    openroad -gui -exit $(TOP_FLOW)/picture.tcl)
+	    openroad -gui -exit $(call top_script,picture.tcl))
 
 synth-londrina:     $(TOP)/synth.v
 floorplan-londrina: $(TOP)/1_floorplan.odb

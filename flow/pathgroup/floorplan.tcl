@@ -215,8 +215,19 @@ for {set chain 0} {$chain < 4} {incr chain} {
     lappend pin_columns [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
     lappend pin_columns [list "scan_out\[[expr {$chain + 4}]\]" "scan_in\[[expr {$chain + 4}]\]"]
 }
-foreach field {valid cfg_valid cfg_path* cfg_target* cfg_index* cfg_data* i* q*} {
-    lappend pin_columns {*}[lane "bc_in_$field" "bc_out_$field"]
+# With feedthrough lanes the broadcast comes down from the top's north
+# region, so it enters on the top edge, and the input link climbs beside it.
+if {$::env(PARTITION_LANES) eq "feedthrough"} {
+    foreach field {valid cfg_valid cfg_path* cfg_target* cfg_index* cfg_data* i* q*} {
+        lappend pin_columns {*}[lane "bc_out_$field" "bc_in_$field"]
+    }
+    foreach field {valid sop cfg* i* q*} {
+        lappend pin_columns {*}[lane "link_in_$field" "link_out_$field"]
+    }
+} else {
+    foreach field {valid cfg_valid cfg_path* cfg_target* cfg_index* cfg_data* i* q*} {
+        lappend pin_columns {*}[lane "bc_in_$field" "bc_out_$field"]
+    }
 }
 lappend pin_columns {*}[lane {rs_in_valid*} {rs_out_valid*}]
 lappend pin_columns {*}[lane {rs_in_i*} {rs_out_i*}]
