@@ -192,10 +192,12 @@ picture-londrina:   $(TOP)/placed.png
 # ---- checks ------------------------------------------------------------------
 check-floorplan-londrina: $(TOP)/6_stitch.odb
 	python3 scripts/check_top_floorplan.py --stage placed $(TOP)/6_stitch.def --settings $(TOP_FLOW)/settings.tcl \
+	    --floorplan $(FLOORPLAN) \
 	    --limits signoff/$(TOP_LEVEL).limits.toml $(foreach lef,$(CELL_LEF) $(TOP_MACRO_LEFS),--lef $(lef))
 
 check-floorplan-londrina-routed: $(TOP)/final.def $(TOP)/$(TOP_ROUTED).odb
 	python3 scripts/check_top_floorplan.py --stage routed $(TOP)/final.def --settings $(TOP_FLOW)/settings.tcl \
+	    --floorplan $(FLOORPLAN) \
 	    --limits signoff/$(TOP_LEVEL).limits.toml $(foreach lef,$(CELL_LEF) $(TOP_MACRO_LEFS),--lef $(lef))
 
 early-londrina: $(TOP)/6_stitch.odb
