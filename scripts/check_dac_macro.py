@@ -11,6 +11,7 @@ import sys
 from pathlib import Path
 
 MASTER = "dacser"
+PARTITION = "pathgroup"
 RAILS = {"VDD": "POWER", "VSS": "GROUND"}
 ANALOG = {"AVDD": "POWER", "AVSS": "GROUND"}
 KEEPOUT_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "TopMetal2")
@@ -18,6 +19,13 @@ STRAP_LAYER = "TopMetal1"
 GRID_LAYER = "TopMetal2"
 GRID_CUT = "TopVia2"
 MIN_CUTS = 4
+
+# In the north floorplan the straps land among the north region's logic, on
+# a pair of stripes in a band just below the halo, and the top's IR share is
+# split between the straps with their cuts and the grid beneath the landing.
+LANDING_BAND = 15.0
+CHANNEL = 15.0
+STRAP_SHARE = 6.0
 
 # DEF orientations as (x, y) maps
 ROTATE = {
@@ -529,6 +537,8 @@ def main():
     parser.add_argument("--supply", type=float, default=1.2, help="supply voltage, V")
     parser.add_argument("--ir-limit", type=float, default=1.5,
                         help="the top's share of the static drop, percent of the supply")
+    parser.add_argument("--floorplan", choices=["strip", "north"], default="strip",
+                        help="north: straps land in a band of the north region, with their own IR share")
     args = parser.parse_args()
 
     failures = []
@@ -697,6 +707,24 @@ def main():
         rule(total >= MIN_CUTS,
              f"{rail} joined to the {GRID_LAYER} grid by at least {MIN_CUTS} {GRID_CUT} cuts ({total})")
 
+    # ---- Landing band in the north region
+    if args.floorplan == "north":
+        band = (keepout[1] - round(LANDING_BAND * dbu), keepout[1])
+        blocks = [c for c in components if c["master"] == PARTITION and c.get("origin")]
+        region = max((c["origin"][1] + masters[c["master"]]["size"][1] for c in blocks), default=None)
+        if rule(region is not None, f"partitions found below the north region ({len(blocks)})"):
+            region += round(CHANNEL * dbu)
+            rule(band[0] >= region, f"landing band y {um(band[0]):.2f} .. {um(band[1]):.2f} um inside the north "
+                                    f"region (from y {um(region):.2f} um)")
+        for rail in RAILS:
+            stripes = []
+            for strap in straps[rail]:
+                stripes += [s for s in strap["stripes"] if s not in stripes]
+            inside_band = [s for s in stripes if band[0] <= s[1] and s[3] <= band[1]]
+            rule(len(stripes) == 1 and inside_band == stripes,
+                 f"{rail} straps land on one {GRID_LAYER} stripe in the {LANDING_BAND:g} um band below the halo "
+                 f"({', '.join(f'y {um(s[1]):.2f} .. {um(s[3]):.2f}' for s in stripes) or 'none'})")
+
     # ---- Electromigration
     limit_wire = layers[STRAP_LAYER]["dc"]
     limit_cut = layers[GRID_CUT]["dc"]
@@ -743,6 +771,7 @@ def main():
                 strap_ma = 1000 * max(segments)
                 cut_ma = 1000 * worst_cut(through, strap["cuts"])
                 via_total += sum(r[4] for r in through)
+                strap["carried"] = 1000 * sum(r[4] for r in through)
             rule(strap_ma <= span * limit_wire,
                  f"{where}: {strap_ma:.2f} mA on {span:.2f} um (limit {span * limit_wire:.1f} mA)")
             rule(cut_ma <= limit_cut,
@@ -771,8 +800,15 @@ def main():
             wire = strap["wire"]
             ohms = (sheet * strap["length"] / um(wire[2] - wire[0])
                     + layers[GRID_CUT]["resistance"] / max(len(strap["cuts"]), 1))
-            note(f"{rail} strap at x {um(wire[0] + wire[2]) / 2:.2f} um and its cuts: {1000 * ohms:.0f} mohm, "
-                 f"{ohms * args.current:.2f} mV at {args.current:g} mA")
+            strap["ohms"] = ohms
+            if args.floorplan == "north":
+                rule(ohms * args.current <= STRAP_SHARE,
+                     f"{rail} strap at x {um(wire[0] + wire[2]) / 2:.2f} um and its cuts alone: {1000 * ohms:.0f} mohm, "
+                     f"{ohms * args.current:.2f} mV at {args.current:g} mA (strap share {STRAP_SHARE:g} mV, "
+                     f"{1000 * STRAP_SHARE / args.current:.0f} mohm)")
+            else:
+                note(f"{rail} strap at x {um(wire[0] + wire[2]) / 2:.2f} um and its cuts: {1000 * ohms:.0f} mohm, "
+                     f"{ohms * args.current:.2f} mV at {args.current:g} mA")
         # The straps feed nothing but the macro, so their cuts carry exactly
         # the current that the analysis gave it.
         if rail in carried:
@@ -796,6 +832,19 @@ def main():
         worst = 1000 * max(drops)
         rule(worst <= limit_mv, f"{rail} drop at {name}/{rail}: {worst:.2f} mV "
                                 f"({100 * worst / 1000 / args.supply:.2f}%, limit {limit_mv:.0f} mV)")
+
+        # The straps of a rail are parallel, so the grid beneath the landing
+        # takes the pin's drop less the smallest drop across a strap, each
+        # strap at the current that the analysis gave it.
+        if args.floorplan == "north":
+            across = [s["carried"] * s["ohms"] for s in straps[rail] if "carried" in s and "ohms" in s]
+            grid_share = limit_mv - STRAP_SHARE
+            if not rule(bool(across), f"{rail} straps' currents known for the grid's share"):
+                continue
+            rule(worst - min(across) <= grid_share,
+                 f"{rail} drop in the grid beneath the landing: {worst - min(across):.2f} mV "
+                 f"({worst:.2f} mV at the pin less {min(across):.2f} mV across a strap, grid share "
+                 f"{grid_share:.0f} mV)")
 
     print(f"{len(failures)} failed" if failures else "DAC macro rules met")
     return 1 if failures else 0
