@@ -33,10 +33,11 @@ set_load 0.020 [all_outputs]
 # One set holds at all four placements: a lane input that feeds a register
 # takes its latest arrival (after three feedthroughs) for setup and its
 # earliest for hold, and each feedthrough arc is held under 1.00 ns by the
-# output delay that the lane's input delay leaves. Only the input link needs
-# a minimum (0.15 ns) on its arcs, since it is launched from the bottom row
-# and captured in the north region, whose clock is the later; the derivation
-# is in the specification's section on the north derivative.
+# output delay that the lane's input delay leaves. The arcs need no minimum
+# of their own: the input link, launched from the bottom row and captured in
+# the north region, whose clock is the later, gets its hold delay at the top,
+# in front of the link register. The derivation is in the specification's
+# section on the north derivative.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
@@ -50,7 +51,7 @@ set_output_delay {*}$outside -min 0.0   [get_ports {bc_out_* sd_out_* pg_id_out*
 set_input_delay  {*}$outside -max 4.30  [get_ports link_in_*]
 set_input_delay  {*}$outside -min 0.10  [get_ports link_in_*]
 set_output_delay {*}$outside -max 1.75  [get_ports link_out_*]
-set_output_delay {*}$outside -min -0.20 [get_ports link_out_*]
+set_output_delay {*}$outside -min -0.10 [get_ports link_out_*]
 
 # results: slot 0 holds this partition's own registered results and slots 1
 # to 3 pass the partitions below through

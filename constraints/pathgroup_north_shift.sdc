@@ -37,7 +37,7 @@ set_output_delay {*}$outside -min 0.0   [get_ports {bc_out_* sd_out_* pg_id_out*
 set_input_delay  {*}$outside -max 4.30  [get_ports link_in_*]
 set_input_delay  {*}$outside -min 0.10  [get_ports link_in_*]
 set_output_delay {*}$outside -max 1.75  [get_ports link_out_*]
-set_output_delay {*}$outside -min -0.20 [get_ports link_out_*]
+set_output_delay {*}$outside -min -0.10 [get_ports link_out_*]
 
 # results: slot 0 holds this partition's own registered results and slots 1
 # to 3 pass the partitions below through

@@ -53,7 +53,7 @@ reason = "test_mode is in the partition's port list for the chip's test controll
 # Every lane passes through the partition without a register. A lane input
 # that feeds a register carries its latest arrival at any of the four
 # placements, and each feedthrough arc gets at most 1.00 ns from the output
-# delay that its input leaves, and the input link's at least 0.15 ns. Shift keeps the same budgets, since each lane
+# delay that its input leaves. Shift keeps the same budgets, since each lane
 # is the same wire at any period. Named entries come first, and the last
 # entry covers the reset and the scan ports.
 [[timing.port]]
@@ -76,7 +76,7 @@ load_ff   = 20
 
 [[timing.port]]
 name      = ["link_out_*"]
-output_ns = [-0.2, 1.75]
+output_ns = [-0.1, 1.75]
 driver    = "sg13g2_buf_4"
 load_ff   = 20
 
