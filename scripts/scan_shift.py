@@ -224,8 +224,10 @@ def top_chain(top, block_lengths, chain):
 
 
 def check_route(chain, route):
-    """Holds the chain to its planned order: input region, lock-up latch, up
-    through the partitions, DAC row, lock-up latch, down through them."""
+    """Holds the chain to its planned order: the top's flops at the bottom
+    edge (input region, or the north build's bottom row), lock-up latch, up
+    through the partitions, the top's flops at the far end (DAC row, or the
+    north region), lock-up latch, down through them."""
     steps = [step.split()[0] for step in route]
     planned = ["top", "latch"] + [f"{name}.{chain}" for name in PARTITIONS] + ["top", "latch"] + \
               [f"{name}.{chain + 4}" for name in reversed(PARTITIONS)]
