@@ -118,8 +118,10 @@ $(TOP)/8_groute.odb: $(TOP)/8_groute.md5
 $(TOP)/9_route.md5: $(TOP)/8_groute.odb FORCE
 	$(call stamp,$< $(TOP_BACKEND) $(call top_script,route.tcl))
 
+# As at the partition, a new route drops the routed ECO's stamp.
 $(TOP)/9_route.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/final_power.v &: $(TOP)/9_route.md5
 	$(call top_stage,9_route,$(TOP_CORES) $(LAYOUT_RUN) $(call top_script,route.tcl))
+	$(if $(filter 1,$(TOP_ECO)),@rm -f $(TOP)/10_eco.md5)
 
 # ---- routed ECO --------------------------------------------------------------
 # A build that sets TOP_ECO repairs timing on the routed top and routes the

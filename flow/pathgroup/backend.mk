@@ -26,8 +26,13 @@ $(PG)/6_cts.odb: $(PG)/6_cts.md5
 $(PG)/7_route.md5: $(PG)/6_cts.odb FORCE
 	$(call stamp,$< $(BACKEND_COMMON) flow/pathgroup/route.tcl,setup margin $(PG_MARGIN))
 
+# The route stage writes the final netlist and DEF. Where a routed ECO
+# follows, it writes them again, so a new route also drops the ECO's stamp:
+# an identical route database would otherwise leave the route's DEF in
+# place of the ECO's.
 $(PG)/7_route.odb $(PG)/final.def $(PG)/final.v $(PG)/final_power.v &: $(PG)/7_route.md5
 	$(call run_stage,7_route,$(PIN_CORES) $(LAYOUT_RUN) flow/pathgroup/route.tcl)
+	$(if $(filter 1,$(PG_ECO)),@rm -f $(PG)/8_eco.md5)
 
 # ---- routed ECO ---------------------------------------------------------------
 # A build that sets PG_ECO repairs timing on the routed partition and routes
