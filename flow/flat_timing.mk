@@ -18,7 +18,7 @@ FLAT_LIBS_FAST  = $(CELL_LIB_FAST) $(MACRO_LIBS_FAST) $(DAC_LIB_FAST)
 # level's routed DEF, and the flow's otherwise.
 flat-timing:
 	python3 scripts/flat_timing.py --top londrina --out $(FLAT_OUT) --signoff $(BUILD)/signoff \
-	    --threads $(FLAT_THREADS) $(if $(FLAT_PERIOD),--period $(FLAT_PERIOD)) \
+	    --threads $(FLAT_THREADS) $(if $(FLAT_PERIOD),--period $(FLAT_PERIOD)) --floorplan $(FLOORPLAN) \
 	    --level name=londrina,def=$(TOP)/final.def,spef=$(TOP)/$(TOP_ROUTED).spef,netlist=$(TOP)/final.v \
 	    --level name=pathgroup,def=$(PG)/final.def,spef=$(PG)/$(PG_ROUTED).spef \
 	    --corner slow_1p08V_125C slow "$(FLAT_LIBS_SLOW)" \

@@ -152,6 +152,7 @@ FIGURES = {
     "hold_tns_ns": NUMBER,
     "dac_pin": rf"\S+  {SLACK}  {SLACK}",
     "hop": rf"\S+  \S+  {SLACK}  {SLACK}",
+    "lane": rf"\S+  \S+  \S+  {SLACK}  {SLACK}",
     "clock_arrival": rf"\S+  \d+  {NUMBER}  {NUMBER}  {NUMBER}",
 }
 
@@ -176,8 +177,18 @@ SLACK_LINE = re.compile(rf"\s+({NUMBER})\s+slack \((MET|VIOLATED)\)")
 SECTIONS = ["setup, five worst", "hold, five worst", "DAC data pins, worst setup", "DAC data pins, worst hold",
             "hops, worst setup", "hops, worst hold", "end"]
 
+# The north floorplan's lanes are one clock hop from the north region or the
+# bottom row through all four partitions, and each is reported by name in
+# place of the hops between neighbouring partitions. Its top registers are
+# timed as the bottom row's and the north region's.
+NORTH_SECTIONS = [section.replace("hops", "lanes") for section in SECTIONS]
+NORTH_LANES = [("broadcast", "north_region", f"u_pg{k}/bc_in") for k in range(4)] + \
+              [("result", f"u_pg{k}/rs_out", "u_result_register") for k in range(4)] + \
+              [("link", "u_link_rx", "u_link_register"), ("status", "u_status_source", "u_status_output")]
+REGION_GROUPS = {"strip": ["dac_row/registers"], "north": ["bottom_row/registers", "north_region/registers"]}
 
-def read_report(path):
+
+def read_report(path, sections):
     """Reads a session's report. Every line must be a known figure or part of
     a path report; anything else is an error."""
     figures = {key: [] for key in FIGURES}
@@ -188,7 +199,7 @@ def read_report(path):
         where = f"{path.name}:{number}"
         if line.startswith("# ---- "):
             section = line[7:]
-            if section not in SECTIONS or section in paths:
+            if section not in sections or section in paths:
                 errors.append(f"{where}: unexpected section {section!r}")
             paths[section] = []
             continue
@@ -204,8 +215,8 @@ def read_report(path):
             paths[section].append(float(slack.group(1)))
         elif not any(re.fullmatch(pattern, line) for pattern in PATH_LINES):
             errors.append(f"{where}: unparsed line {line!r}")
-    if list(paths) != SECTIONS:
-        errors.append(f"{path.name}: sections {list(paths)}, expected {SECTIONS}")
+    if list(paths) != sections:
+        errors.append(f"{path.name}: sections {list(paths)}, expected {sections}")
     return figures, paths, errors
 
 
@@ -213,7 +224,7 @@ def slack_value(text):
     return None if text == "none" else float(text)
 
 
-def judge(figures, paths):
+def judge(figures, paths, floorplan):
     """The reasons a session fails, from its parsed report."""
     faults = []
 
@@ -243,12 +254,22 @@ def judge(figures, paths):
     for pin, setup, hold in figures["dac_pin"]:
         check(f"{pin} setup", setup)
         check(f"{pin} hold", hold)
-    if not figures["hop"]:
-        faults.append("no hop reported")
-    for start, end, setup, hold in figures["hop"]:
-        check(f"hop {start} -> {end} setup", setup)
-        check(f"hop {start} -> {end} hold", hold)
-    faults += judge_arrivals(figures["clock_arrival"])
+    if floorplan == "north":
+        found = [tuple(row[:3]) for row in figures["lane"]]
+        if found != NORTH_LANES:
+            faults.append(f"lanes reported {found}, expected {NORTH_LANES}")
+        if figures["hop"]:
+            faults.append(f"{len(figures['hop'])} hops between partitions reported in the north floorplan")
+        for name, start, end, setup, hold in figures["lane"]:
+            check(f"lane {name} {start} -> {end} setup", setup)
+            check(f"lane {name} {start} -> {end} hold", hold)
+    else:
+        if not figures["hop"]:
+            faults.append("no hop reported")
+        for start, end, setup, hold in figures["hop"]:
+            check(f"hop {start} -> {end} setup", setup)
+            check(f"hop {start} -> {end} hold", hold)
+    faults += judge_arrivals(figures["clock_arrival"], floorplan)
     for section, slacks in paths.items():
         if section != "end" and not slacks:
             faults.append(f"section {section!r} holds no path")
@@ -262,13 +283,13 @@ def partition_pins(arrivals):
             if group.endswith("/clk") and group != "u_dac/CLK"}
 
 
-def judge_arrivals(arrivals):
+def judge_arrivals(arrivals, floorplan):
     faults = []
     groups = [row[0] for row in arrivals]
     pins = partition_pins(arrivals)
     if len(pins) != 4:
         faults.append(f"clock arrivals at {len(pins)} partition clock pins, expected 4")
-    for group in ("dac_row/registers", "u_dac/CLK"):
+    for group in REGION_GROUPS[floorplan] + ["u_dac/CLK"]:
         if group not in groups:
             faults.append(f"no clock arrival for {group}")
     if pins:
@@ -279,15 +300,16 @@ def judge_arrivals(arrivals):
     return faults
 
 
-def arrival_row(session, arrivals):
+def arrival_row(session, arrivals, floorplan):
     pins = partition_pins(arrivals)
     by_group = {row[0]: row for row in arrivals}
+    regions = REGION_GROUPS[floorplan]
     registers = [float(row[3]) for group, row in by_group.items() if group.endswith("/registers")
-                 and not group.startswith("dac_row")]
+                 and group not in regions]
     spread = f"{max(pins.values()) - min(pins.values()):.3f}" if pins else "none"
     return [session, *(f"{pins[name]:.3f}" for name in sorted(pins)), spread,
             f"{min(registers):.3f}-{max(registers):.3f}" if registers else "none",
-            by_group.get("dac_row/registers", [""] * 4)[3] or "none",
+            *(by_group.get(group, [""] * 4)[3] or "none" for group in regions),
             by_group.get("u_dac/CLK", [""] * 5)[4] or "none"]
 
 
@@ -311,7 +333,8 @@ def run_session(mode, sdc, corner, role, libraries, netlists, spefs, args):
     environment = dict(os.environ,
                        FLAT_MODE=mode, FLAT_CORNER=corner, FLAT_ROLE=role, FLAT_TOP=args.top,
                        FLAT_SDC=sdc, FLAT_LIBS=" ".join(libraries), FLAT_NETLISTS=" ".join(netlists),
-                       FLAT_SPEFS=" ".join(spefs), FLAT_REPORT=str(report), FLAT_PERIOD=args.period or "")
+                       FLAT_SPEFS=" ".join(spefs), FLAT_REPORT=str(report), FLAT_PERIOD=args.period or "",
+                       FLAT_FLOORPLAN=args.floorplan)
     command = ["sta", "-no_splash", "-no_init", "-threads", str(args.threads), "-exit", str(STA_SCRIPT)]
     with open(log, "w") as output:
         status = subprocess.run(command, cwd=ROOT, env=environment, stdout=output, stderr=subprocess.STDOUT).returncode
@@ -321,12 +344,12 @@ def run_session(mode, sdc, corner, role, libraries, netlists, spefs, args):
         faults.append(f"sta exit status {status}: " + ("; ".join(errors[:3]) or f"see {log}"))
     if not report.is_file():
         return None, faults + [f"no report {report}"]
-    figures, paths, unparsed = read_report(report)
+    figures, paths, unparsed = read_report(report, NORTH_SECTIONS if args.floorplan == "north" else SECTIONS)
     faults += unparsed[:10]
     if len(unparsed) > 10:
         faults.append(f"{len(unparsed) - 10} more unparsed lines")
     if not unparsed:
-        faults += judge(figures, paths)
+        faults += judge(figures, paths, args.floorplan)
     return figures, faults
 
 
@@ -343,6 +366,8 @@ def main():
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--period", help="clock period in ns in place of the constraints' own")
+    parser.add_argument("--floorplan", choices=["strip", "north"], default="strip",
+                        help="strip: hops between registered partitions; north: one-hop lanes by name")
     args = parser.parse_args()
     args.out = args.out.resolve()
     args.signoff = args.signoff.resolve()
@@ -367,9 +392,12 @@ def main():
     for source in sources:
         print(f"flat timing: {source}")
 
+    north = args.floorplan == "north"
+    crossing, first = ("lane", 3) if north else ("hop", 2)
     failed = False
     rows = []
     arrival_rows = []
+    lane_columns = []
     for mode, sdc in args.mode:
         for corner, role in corners.items():
             figures, faults = run_session(mode, sdc, corner, role, libraries[corner], netlists, spefs[corner], args)
@@ -379,22 +407,32 @@ def main():
                              worst(row[0] for row in figures["hold_slack_ns"]),
                              worst(row[1] for row in figures["dac_pin"]),
                              worst(row[2] for row in figures["dac_pin"]),
-                             worst(row[2] for row in figures["hop"]),
-                             worst(row[3] for row in figures["hop"])])
-                arrival_rows.append(arrival_row(f"{mode}_{corner}", figures["clock_arrival"]))
+                             worst(row[first] for row in figures[crossing]),
+                             worst(row[first + 1] for row in figures[crossing])])
+                arrival_rows.append(arrival_row(f"{mode}_{corner}", figures["clock_arrival"], args.floorplan))
+                lanes = {tuple(row[:3]): f"{row[3]}/{row[4]}" for row in figures["lane"]}
+                lane_columns.append((f"{mode}_{corner}", lanes))
             for fault in faults:
                 print(f"flat timing: {mode}_{corner}: {fault}")
             failed |= bool(faults)
 
-    heading = ["session", "setup", "hold", "dac_setup", "dac_hold", "hop_setup", "hop_hold"]
+    heading = ["session", "setup", "hold", "dac_setup", "dac_hold", f"{crossing}_setup", f"{crossing}_hold"]
     table = text_table(heading, rows)
+    regions = [group.replace("/registers", "_regs_mean") for group in REGION_GROUPS[args.floorplan]]
     arrival_heading = ["session", "u_pg0/clk", "u_pg1/clk", "u_pg2/clk", "u_pg3/clk", "spread",
-                       "partition_regs_mean", "dac_row_regs_mean", "u_dac/CLK"]
+                       "partition_regs_mean", *regions, "u_dac/CLK"]
     arrivals = text_table(arrival_heading, arrival_rows)
-    (args.out / "summary.txt").write_text("\n".join(sources + [""] + table + [""] + arrivals) + "\n")
+    summary = sources + [""] + table + [""] + arrivals
     print("\n".join(table))
     print("\nclock arrivals (latest rise, ns)")
     print("\n".join(arrivals))
+    if north:
+        lane_rows = [[*lane, *(lanes.get(lane, "none") for _, lanes in lane_columns)] for lane in NORTH_LANES]
+        lane_table = text_table(["lane", "from", "to", *(session for session, _ in lane_columns)], lane_rows)
+        summary += ["", "lanes, setup/hold slack (ns)"] + lane_table
+        print("\nlanes, setup/hold slack (ns)")
+        print("\n".join(lane_table))
+    (args.out / "summary.txt").write_text("\n".join(summary) + "\n")
     print(f"flat timing: {'FAIL' if failed else 'PASS'} (slack in ns, reports in {args.out})")
     return 1 if failed else 0
 

@@ -71,6 +71,7 @@ set sdc        $::env(FLAT_SDC)
 set libraries  $::env(FLAT_LIBS)
 set netlists   $::env(FLAT_NETLISTS)
 set parasitics $::env(FLAT_SPEFS)
+set floorplan  $::env(FLAT_FLOORPLAN)
 
 set report_file $::env(FLAT_REPORT)
 set report [open $report_file w]
@@ -267,7 +268,32 @@ foreach block $blocks {
     arrival_figures $block/clk $entry
     arrival_figures $block/registers [register_clocks $block/*/CLK]
 }
-arrival_figures dac_row/registers [concat [register_clocks u_path_sum.*/CLK] [register_clocks u_dac_if.*/CLK]]
+if {$floorplan eq "north"} {
+    set bottom_row {u_link_rx.* u_rst_sync.* u_status_output.*}
+    set bottom_clocks {}
+    set north_clocks  {}
+    foreach pin $register_clock_pins {
+        set name [get_full_name $pin]
+        if {[string match {u_pg[0-9]/*} $name]} {
+            continue
+        }
+        set in_bottom 0
+        foreach pattern $bottom_row {
+            if {[string match $pattern $name]} {
+                set in_bottom 1
+            }
+        }
+        if {$in_bottom} {
+            lappend bottom_clocks $pin
+        } else {
+            lappend north_clocks $pin
+        }
+    }
+    arrival_figures bottom_row/registers $bottom_clocks
+    arrival_figures north_region/registers $north_clocks
+} else {
+    arrival_figures dac_row/registers [concat [register_clocks u_path_sum.*/CLK] [register_clocks u_dac_if.*/CLK]]
+}
 arrival_figures u_dac/CLK [get_pins u_dac/CLK]
 
 # ---- hops between levels ---------------------------------------------------
@@ -310,18 +336,96 @@ proc pins {pattern} {
     return $found
 }
 
-foreach lower [lrange $blocks 0 end-1] upper [lrange $blocks 1 end] {
-    foreach {out in} {bc_out bc_in rs_out rs_in pg_id_out pg_id_in} {
-        hop $lower/$out $upper/$in $lower/* -through [pins $upper/${in}*]
+if {$floorplan ne "north"} {
+    foreach lower [lrange $blocks 0 end-1] upper [lrange $blocks 1 end] {
+        foreach {out in} {bc_out bc_in rs_out rs_in pg_id_out pg_id_in} {
+            hop $lower/$out $upper/$in $lower/* -through [pins $upper/${in}*]
+        }
+        hop $upper/sd_out $lower/sd_in $upper/* -through [pins $lower/sd_in_*]
     }
-    hop $upper/sd_out $lower/sd_in $upper/* -through [pins $lower/sd_in_*]
+    set first [lindex $blocks 0]
+    set last  [lindex $blocks end]
+    hop u_resampler $first/bc_in u_resampler.* \
+        -through [concat [pins $first/bc_in_i*] [pins $first/bc_in_q*] [pins $first/bc_in_valid]]
+    hop u_pkt_decoder $first/bc_in_cfg u_pkt_decoder.* -through [pins $first/bc_in_cfg_*]
+    hop $last/rs_out u_path_sum $last/* -through [pins $last/rs_out_*] -to [pins u_path_sum.*/D]
 }
-set first [lindex $blocks 0]
-set last  [lindex $blocks end]
-hop u_resampler $first/bc_in u_resampler.* \
-    -through [concat [pins $first/bc_in_i*] [pins $first/bc_in_q*] [pins $first/bc_in_valid]]
-hop u_pkt_decoder $first/bc_in_cfg u_pkt_decoder.* -through [pins $first/bc_in_cfg_*]
-hop $last/rs_out u_path_sum $last/* -through [pins $last/rs_out_*] -to [pins u_path_sum.*/D]
+
+# ---- one-hop lanes -----------------------------------------------------------
+# In the north floorplan every lane passes the partitions without a register,
+# so each lane is timed from its launch register to its capture register and
+# reported by name. A partition's own result leaves on its slot-0 pins only,
+# and its broadcast register is any of its registers behind its bc_in pins.
+# The worst path of each lane must start in the named launch registers.
+proc lane {name from to sources args} {
+    set slacks {}
+    foreach side {max min} {
+        set path_ends [lsort -command by_slack \
+            [find_timing_paths -path_delay $side {*}$args -group_path_count 1 -endpoint_path_count 1]]
+        if {![llength $path_ends]} {
+            lappend slacks none
+            continue
+        }
+        set path_end [lindex $path_ends 0]
+        set start [get_full_name [get_property $path_end startpoint]]
+        set known 0
+        foreach source $sources {
+            if {[string match $source $start]} {
+                set known 1
+            }
+        }
+        if {!$known} {
+            error "lane $name $from -> $to: the worst $side path starts at $start"
+        }
+        set slack [get_property $path_end slack]
+        lappend slacks [slack_text $slack]
+        lassign $::worst_hop($side) worst
+        if {$worst eq "" || $slack < $worst} {
+            set ::worst_hop($side) [list $slack $args]
+        }
+    }
+    figure lane $name $from $to {*}$slacks
+}
+
+proc data_pins {prefix} {
+    set found {}
+    foreach pin [all_registers -edge_triggered -data_pins] {
+        if {[string match $prefix [get_full_name $pin]]} {
+            lappend found $pin
+        }
+    }
+    if {![llength $found]} {
+        error "no register data pins match $prefix"
+    }
+    return $found
+}
+
+proc slot_zero {block} {
+    set width [expr {[llength [pins $block/rs_out_i*]] / 4}]
+    set found [pins $block/rs_out_valid\[0\]]
+    foreach bus {rs_out_i rs_out_q} {
+        for {set bit 0} {$bit < $width} {incr bit} {
+            lappend found [get_pins $block/$bus\[$bit\]]
+        }
+    }
+    return $found
+}
+
+if {$floorplan eq "north"} {
+    set broadcast_sources {u_resampler.* u_pkt_decoder.*}
+    foreach block $blocks {
+        lane broadcast north_region $block/bc_in $broadcast_sources \
+            -through [pins $block/bc_in_*] -to [data_pins $block/*]
+    }
+    foreach block $blocks {
+        lane result $block/rs_out u_result_register $block/* \
+            -through [slot_zero $block] -to [data_pins u_result_register.*]
+    }
+    lane link u_link_rx u_link_register u_link_rx.* \
+        -through [pins [lindex $blocks 0]/link_in_*] -to [data_pins u_link_register.*]
+    lane status u_status_source u_status_output u_status_source.* \
+        -through [pins [lindex $blocks end]/sd_in_*] -to [data_pins u_status_output.*]
+}
 
 # ---- paths -----------------------------------------------------------------
 # The report format is set once for every list of paths below.
@@ -343,9 +447,10 @@ report_worst 1 max -to $dac_data
 section "DAC data pins, worst hold"
 report_worst 1 min -to $dac_data
 
-section "hops, worst setup"
+set crossing [expr {$floorplan eq "north" ? "lanes" : "hops"}]
+section "$crossing, worst setup"
 report_worst 1 max {*}[lindex $worst_hop(max) 1]
-section "hops, worst hold"
+section "$crossing, worst hold"
 report_worst 1 min {*}[lindex $worst_hop(min) 1]
 
 section end
