@@ -27,7 +27,7 @@ set_load 0.020 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# broadcast, status and position, from the north region downward
+# broadcast and status from the north region downward, and the position
 set_input_delay  {*}$outside -max 4.80  [get_ports {bc_in_* sd_in_* pg_id_in*}]
 set_input_delay  {*}$outside -min 0.0   [get_ports {bc_in_* sd_in_* pg_id_in*}]
 set_output_delay {*}$outside -max 1.25  [get_ports {bc_out_* sd_out_* pg_id_out*}]

@@ -85,8 +85,9 @@ module pathgroup #(
   // Every lane crosses the partition without a register, so that a lane is
   // one clock hop from the top's north region to the bottom row or back.
   // Only the broadcast taken for this partition's own paths is registered,
-  // and the position, which is constant but would otherwise reach the path
-  // decode from the far end of the strip.
+  // and the position. The position is constant, but a feedthrough of it has
+  // no launching register at the top, which leaves the lane untimed there,
+  // and its decode would otherwise start at the far end of the strip.
   logic [1:0]            pg_id;
   logic                  bc_valid;
   logic [15:0]           bc_i;
@@ -105,6 +106,7 @@ module pathgroup #(
   always_ff @(posedge clk or negedge rst_local_n) begin
     if (!rst_local_n) begin
       pg_id      <= '0;
+      pg_id_out  <= '0;
       bc_valid   <= 1'b0;
       bc_i       <= '0;
       bc_q       <= '0;
@@ -116,6 +118,7 @@ module pathgroup #(
       error_flag <= 1'b0;
     end else begin
       pg_id      <= pg_id_in;
+      pg_id_out  <= pg_id_in + 2'd1;
       bc_valid   <= bc_in_valid;
       bc_i       <= bc_in_i;
       bc_q       <= bc_in_q;
@@ -127,9 +130,6 @@ module pathgroup #(
       error_flag <= coef_error;
     end
   end
-
-  // position, upward
-  assign pg_id_out = pg_id_in + 2'd1;
 
   // broadcast, downward
   assign bc_out_valid      = bc_in_valid;
