@@ -112,6 +112,12 @@ run                     stage reached       WNS        TNS       hold      overf
 ``dual-pg-cases-2``     bench, mutants      n/a        n/a       n/a       n/a       n/a    n/a
 ``dual-top-cases-2``    bench, mutants      n/a        n/a       n/a       n/a       n/a    n/a
 ``ci-7``                CI (PASS)           n/a        n/a       n/a       n/a       n/a    n/a
+``dual-top-mutants-4``  mutants (FAIL)      n/a        n/a       n/a       n/a       n/a    n/a
+``dual-pg-mutants-3``   mutants, seed 2     n/a        n/a       n/a       n/a       n/a    n/a
+``dual-top-mutants-5``  mutants             n/a        n/a       n/a       n/a       n/a    n/a
+``dual-pg-mutants-4``   mutants             n/a        n/a       n/a       n/a       n/a    n/a
+``dual-mutant-proofs``  mutant proofs       n/a        n/a       n/a       n/a       n/a    n/a
+``dual-pg-equiv-1``     equivalence (open)  n/a        n/a       n/a       n/a       n/a    n/a
 ======================  ==================  =========  ========  ========  ========  =====  =================
 
 The records are ``trial_synthesis_paths.rst``, ``pathgroup_place_sram_read.rst``,
@@ -119,8 +125,9 @@ The records are ``trial_synthesis_paths.rst``, ``pathgroup_place_sram_read.rst``
 ``partition_hop_hold.rst``, ``londrina_signoff.rst``, ``floorplan_checks.rst``,
 ``upsampler_mutants.rst``, ``clock_spine.rst``, ``outline_signoff.rst``,
 ``release_rebuild.rst``, ``release_1_0.rst``, ``antenna_strict.rst``,
-``dual_first_pass.rst``, ``dual_closure.rst`` and ``release_1_1.rst``; the
-``dual-`` runs are those of the dual-path derivative, in ``build/dual``. The
+``dual_first_pass.rst``, ``dual_closure.rst``, ``release_1_1.rst`` and
+``mutants_seed2.rst``; the ``dual-`` runs are those of the dual-path
+derivative, in ``build/dual``. The
 ``dual-top-rows-`` runs tried input regions of 55 to 49 rows against the
 first pass's partition, in separate work trees, and their area is the top's
 cells on global routes. Runs ``pg-signoff-10``, ``top-signoff-10`` and
@@ -141,5 +148,8 @@ build (``pg-signoff-7``, ``top-signoff-7``). Run ``checks-8``
 failed only in the strict antenna check, which could not write its report,
 and ``antenna-strict-2`` is that check again after the fix. In the column
 DRC, runs ``antenna-strict-1`` and ``antenna-strict-2`` give the markers of the strict antenna check. Excerpts of the reports are in
-``excerpts/``. ``signoff.csv`` holds the figures that the
+``excerpts/``. The mutant runs from ``dual-top-mutants-4`` on read only the
+sources, in a separate work tree, and ``dual-mutant-proofs`` and
+``dual-pg-equiv-1`` are the equivalence runs of the survivors in record
+``mutants_seed2.rst``. ``signoff.csv`` holds the figures that the
 sign-off's record check compares.

@@ -147,3 +147,7 @@ of a step, about one product in 4,000, and no case steers the fraction there.
 It needs a directed case. The second draw's bar therefore stays failed at the
 top, and the item is listed with the release's weaknesses.
 
+
+Record ``mutants_seed2.rst`` later proved survivors 3 and 26 equivalent. The
+reading of survivor 26 above was wrong: an inverted bit 4 never carries into
+the rounded cube, so no case can catch it.

@@ -62,15 +62,20 @@ figure below names its release.
     outputs.
   - A second draw of mutants (seed 2) at release 1.1's top fails the bar of
     85%: it caught 24 of 30, and 25 of 30 after two cases were added at
-    commit `44f58eb` (runs `dual-top-mutants-2` and `dual-top-mutants-3`).
-    Four survivors are argued equivalent from the RTL and the
-    specification, not proved: a restart on a write to a disabled path, a
-    loss flag that the resampler's buffer state already implies, and two
-    interpolator registers that every enabling restart refills. The fifth, a
-    product bit of the Farrow's cube, changes about one rounded cube in
-    4,000 by one LSB and still needs a directed case. The default draws catch 30 of 30 and 20
-    of 20 at both levels, also with the new cases (runs `dual-pg-cases-2`,
-    `dual-top-cases-2`).
+    commit `44f58eb` (runs `dual-top-mutants-2` to `dual-top-mutants-4`).
+    The sign-off's own proof gives no answer on any of the five survivors at
+    the top, so none is replaced. Two are proved equivalent on the
+    resampler (`tests/mutants/prove.sh`, record `runs/mutants_seed2.rst`):
+    the product bit of the Farrow's cube, which can never reach the rounded
+    cube and so needs no case, and the loss flag that the resampler's buffer
+    state already implies. Three are argued equivalent from the RTL and the
+    specification, not proved: a restart on a write to a disabled path, and
+    two interpolator registers that every enabling restart refills. At the
+    partition's ports the equivalence checker gave no answer on the two
+    registers and found the restart's first difference at the address pins
+    of an idle memory (run `dual-pg-equiv-1`). The default draws catch 30
+    of 30 and 20 of 20 at both levels (runs `dual-pg-mutants-4`,
+    `dual-top-mutants-5`).
   - The bench cannot give the SRAMs random contents at each reset, since a
     portable bench may not reach inside the design, so the reload rule and
     the sign-off's gate-level runs from random memories stand in (review row
