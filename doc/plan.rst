@@ -1268,10 +1268,10 @@ Status       2     Down. ``sd_in_*`` on    Status source register  Status output
                    the top edge,           in the north region     in the bottom row
                    ``sd_out_*`` on the
                    bottom edge
-Position     2     Up. ``pg_id_in`` on     Constant 0 at           None. Each partition
-                   the bottom edge,        ``u_pg0``               passes ``pg_id_in``
-                   ``pg_id_out`` on the                            plus 1.
-                   top edge
+Position     2     Up. ``pg_id_in`` on     Constant 0 at           Each partition passes
+                   the bottom edge,        ``u_pg0``               ``pg_id_in`` plus 1,
+                   ``pg_id_out`` on the                            and registers it for
+                   top edge                                        its own decode.
 ===========  ====  ======================  ======================  ======================
 
 Of release 1.1's lanes only the broadcast changes its pin sides, and the
@@ -1383,7 +1383,10 @@ than release 1.1's 1,099.98 um, about 1,090 um (an estimate). Its east column
 carries 379 lane pins on the top edge and 314 on the bottom edge, plus eight
 scan pins on each, which take about 372 um and 309 um of its 434.88 um at
 0.96 um. Synthesis is expected near 32,000 cells per partition and 14,700 at
-the top (estimates from the counts of section 13.2).
+the top (estimates from the counts of section 13.2). The position is
+registered once inside each partition for the path decode, as in release
+1.1, although the lane itself passes through: at placement the decode from
+``pg_id_in`` at its lane budget missed by 3.1 ns in the first synthesis.
 
 The top's free area is the bottom row's free area F_b and the north region
 less the macro with its halo, A_macro = 430 x 315 um = 135,450 um^2. With C
@@ -1414,15 +1417,15 @@ to 4.5 + 0.35 + 4.5 = 9.35 ns against 7.05 ns, so this build has budgets of
 its own, derived from the lanes. One set holds at all four placements. A lane
 input that feeds a register takes its latest arrival, after three
 feedthroughs, for setup and its earliest for hold. Each feedthrough arc is
-held between F_min = 0.15 ns and F_max = 1.00 ns by the output budgets, which
-follow from the input budgets as
+held under F_max = 1.00 ns by the output budget that its input budget leaves
 
   output maximum = 7.052 - input maximum - F_max
 
-  output minimum = -(input minimum + F_min - 0.05)
-
-with 7.052 ns the period less the setup uncertainty and 0.05 ns the hold
-uncertainty. A hop across a channel is budgeted at 0.10 ns, and a lane
+with 7.052 ns the period less the setup uncertainty. The arcs have no minimum
+of their own: an output minimum equals its input minimum less the 0.05 ns hold
+uncertainty at most, so no arc needs delay cells. A first set with a 0.15 ns
+minimum on every arc put three delay cells on each link bit in the routed
+repair and left the link arc at +0.022 ns (runs/north_first_pass.rst). A hop across a channel is budgeted at 0.10 ns, and a lane
 launched in the north region reaches the top edge of ``u_pg3`` within
 1.50 ns, which includes the north region's clock lateness of up to 0.5 ns
 (section 14.7). The budgets, in ns from the mean clock arrival at the
@@ -1435,22 +1438,19 @@ Ports                       In max   In min   Out max  Out min  Derivation
 ``bc_in_*``, ``sd_in_*``    4.80     0.00                       1.50 + 3 x (1.00 + 0.10) at
                                                                 ``u_pg0``. Earliest at ``u_pg3``,
                                                                 launched on the late clock.
-``bc_out_*``, ``sd_out_*``                    1.25     -0.10    7.052 - 4.80 - 1.00 and
-                                                                -(0.00 + 0.15 - 0.05)
+``bc_out_*``, ``sd_out_*``                    1.25     0.00     7.052 - 4.80 - 1.00
 ``pg_id_in``                4.80     0.00                       Constant, budgeted as the broadcast
-``pg_id_out``                                 1.25     -0.10    As ``bc_out_*``
+``pg_id_out``                                 1.25     0.00     As ``bc_out_*``
 ``link_in_*``               4.30     0.10                       1.00 from the pin register to
                                                                 ``u_pg0``, plus 3 x 1.10 at
                                                                 ``u_pg3``. Earliest at ``u_pg0``.
-``link_out_*``                                1.75     -0.20    7.052 - 4.30 - 1.00 and
-                                                                -(0.10 + 0.15 - 0.05)
+``link_out_*``                                1.75     -0.10    7.052 - 4.30 - 1.00
 ``rs_in_*``                 5.55     0.50                       3.25 + 0.10 + 2 x 1.10 at
                                                                 ``u_pg3``. Earliest as slot 0.
 ``rs_out_*`` slot 0                           3.80     -0.50    0.10 + 3 x 1.10 + 0.40 from
                                                                 ``u_pg0`` to ``path_sum``. Held
                                                                 for the late north clock.
-``rs_out_*`` slots 1 to 3                     0.50     -0.60    7.052 - 5.55 - 1.00 and
-                                                                -(0.50 + 0.15 - 0.05)
+``rs_out_*`` slots 1 to 3                     0.50     -0.50    7.052 - 5.55 - 1.00
 ``rst_n``, ``scan_*``       4.5      0        4.5      0        Registered inside, as section 11
 ==========================  =======  =======  =======  =======  ====================================
 
@@ -1472,9 +1472,16 @@ link lane). With repeaters on Metal4 and Metal5 inside the partitions they
 take about 2.2 ns at the slow corner with uncertainty and OCV (an estimate).
 The short paths are the hops between ``u_pg3`` and the north region. The
 result and link lanes are captured there on a clock up to 0.5 ns late, so
-slot 0 leaves no earlier than 0.55 ns, and the link lane arrives no earlier
-than 0.10 + 4 x 0.15 = 0.70 ns, which covers up to 0.65 ns between the bottom
-row's clock and the north region's. Flat timing checks every lane in both
+slot 0 leaves no earlier than 0.55 ns. The link lane crosses four
+partitions, whose feedthroughs take about 0.2 ns each at the fast corner, and
+any hold delay it still needs is put in front of the link register by the
+top's repair, which flat timing checks.
+
+The budgets count from the mean clock arrival at the partition's registers,
+and the derates of section 11 apply to that reference as to a register's
+clock: the input's reference is taken late and the output's early, so a
+feedthrough arc is timed against about 0.13 ns less than F_max at the slow
+corner. Flat timing checks every lane in both
 modes at both corners, and reports by name the broadcast from the north
 region to ``u_pg0``, the results from ``u_pg0`` to ``path_sum`` and the link
 lane from the pin register to the link register.

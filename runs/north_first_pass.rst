@@ -1,0 +1,153 @@
+North derivative: trial synthesis and first full pass
+====================================================
+
+The north derivative (``make PATHS=2 FLOORPLAN=north``, results in
+``build/north``) passes every lane through the partitions without a register
+and puts the top's logic in a bottom row and a north region beside the DAC
+macro (specification, section 14). These runs took both of its levels from
+the first synthesis to GDS and through sign-off, with the project's own checks
+beside them.
+
+Trial synthesis
+---------------
+
+Run ``north-trial`` synthesized both levels at the slow corner, the top
+against the partition's early abstract. The counts are those of the
+synthesis report, without blocks and macros.
+
+==========================  ==========  ==========  ==========  =============
+Level                       Release 1.1 North       Ceiling     Cell area
+==========================  ==========  ==========  ==========  =============
+``pathgroup``, each         31,103      31,210      34,000      401,873 um2
+``londrina``, own cells     14,378      16,413      28,000      220,903 um2
+==========================  ==========  ==========  ==========  =============
+
+The partition drops 199 lane flops and gains the feedthrough buffers that
+synthesis puts on every port-to-port lane (1,254 buffers against 1,228). The
+top gains the link register (34 flops) and the result register ahead of
+``path_sum`` (260 flops): 1,648 registers against 1,352. Both levels stand
+under their ceilings.
+
+Partition: the position decode
+------------------------------
+
+In the first synthesis the partition passed ``pg_id_in`` straight to the path
+decode, as the plan allowed for a constant lane. With its lane budget of
+4.80 ns, synthesis read the decode into the upsampler's issue registers at
+-3.107 ns, and placement (run ``north-pg-place-1``) at -0.067 ns after
+repair::
+
+    Startpoint: pg_id_in[1] (input port clocked by clk)
+    Endpoint: u_upsampler.g_traj_64.u_traj_mem.u_mem
+       4.800    4.800 v input external delay
+
+The position is registered once inside the partition for its decode, as in
+release 1.1. Placement then came to +0.214 ns at 51.2% of the placeable area,
+with the feedthrough arcs at about 0.72 ns of their 1.00 ns.
+
+Partition: minimum delay on the feedthrough arcs
+------------------------------------------------
+
+The first budgets held every feedthrough arc between 0.15 and 1.00 ns. The
+routed repair then put delay cells on the arcs to meet the minimum, and the
+ECO left the broadcast arc short of its maximum (run ``north-pg-route-1``)::
+
+    bc_in_cfg_data[11] (in)  ->  input6165  rebuffer7239/7240  hold11655  output6257
+    -0.018   slack (VIOLATED)      bc_out_cfg_data[11] (out)
+
+The downward lanes are launched on the north region's later clock and need no
+minimum, so run ``north-pg-route-2`` kept it on the input link alone. That
+put three delay cells on each link bit and left the link arc at +0.022 ns.
+The link's hold is a matter of the whole lane, from the bottom row to the
+north region, so run ``north-pg-route-3`` dropped the minimum there too and
+left the lane's hold to the top's repair in front of the link register. The
+budgets count from the mean clock arrival, and the derates apply to that
+reference, so each arc is timed against about 0.13 ns less than its 1.00 ns.
+
+==================  ==========  ==========  ==========  ==========  ==========  =====
+Run                 placed      clock tree  global      routed      routed ECO  DRC
+==================  ==========  ==========  ==========  ==========  ==========  =====
+north-pg-route-1    +0.214      n/a         n/a         +0.129      -0.018      0
+north-pg-route-2    +0.206      +0.090      +0.038      -0.232      +0.022      0
+north-pg-route-3    +0.203      +0.069      +0.158      +0.070      +0.201      0
+==================  ==========  ==========  ==========  ==========  ==========  =====
+
+Setup slack in ns at the slow corner from the flow's own extraction; hold
+after the ECO was +0.036, +0.041 and +0.067 ns.
+
+Run ``north-pg-signoff-1`` failed LVS on 1,646 fill cells: a second make in
+the same build folder had routed the partition again, which gave a route
+database equal to the first, so the ECO stage did not run and ``final.def``
+stayed the route stage's while the GDS was the ECO's. A new route now always
+drops the ECO's stamp, at both levels (commit ``a743464``). Run
+``north-pg-signoff-2``, on the partition of run ``north-pg-route-3``, gave
+SIGNOFF PASS with 28 checks: setup +0.115 ns, hold +0.076 ns, 31,206 cells,
+1,244.16 x 1,084.86 um (1,349,700 um2, 285 rows), 54.9% of the placeable
+area routed (floorplan check PASS).
+
+Top: outline
+------------
+
+The north region's height comes from the top's 50% (specification, section
+14.5), with C the netlist's cell area times the 1.22 that release 1.1's top
+grew from synthesis to routing. The first floorplan applied 1.22 on top of
+the scan flops' growth, which counts scan twice, and gave a north region of
+582.72 um at 4.03:1. Without it::
+
+    outline     1244.16 x 4959.36 um (3.99:1), bottom row 11.34 um, north region 533.58 um
+    free area   542518 um2, netlist cells 220903 um2 (40.7%), expected after repair 269502 um2 (49.7%)
+
+Top: first route
+----------------
+
+Run ``north-top-route-1`` placed, clocked and routed the top on the partition
+of run ``north-pg-route-3``. Placement read -2.372 ns: the reset from the
+bottom row's register climbs 4.4 mm to the north region, which the placement
+estimate puts on average metal (one buffer at 3.77 ns), and repair then
+chains buffers to its 1,609 loads. The clock-tree stage routes the strip's
+nets in the TopMetal1 corridor and repairs them:
+
+==================  ==========  ==========  ==========  ==========  ==========  =====
+Run                 placed      clock tree  global      routed      routed ECO  DRC
+==================  ==========  ==========  ==========  ==========  ==========  =====
+north-top-route-1   -2.372      +0.389      +0.723      +0.496      +0.496      0
+==================  ==========  ==========  ==========  ==========  ==========  =====
+
+Hold after the ECO was +0.132 ns. The clock arrived at the bottom row's
+registers at 1.486 ns, at the partitions' registers at 1.521 ns (pin plus
+insertion), at the north region's at 1.867 ns (0.35 ns late, within the
+0.5 ns of the budgets) and at the macro's internal clock at 1.972 ns.
+
+The one-hop lanes at global route, slack in ns at the slow corner for setup
+and the fast corner for hold:
+
+==========================================  ==========  ==========
+Lane                                        Setup       Hold
+==========================================  ==========  ==========
+Link, pin register to link register         +2.396      +0.814
+Broadcast, north region to ``u_pg0``        +3.700      +0.919
+Broadcast, north region to ``u_pg3``        +5.263      +0.364
+Result, ``u_pg0`` to ``u_result_register``  +1.864      +1.590
+Result, ``u_pg3`` to ``u_result_register``  +4.084      +0.248
+Status, north region to bottom row          +2.765      +1.165
+==========================================  ==========  ==========
+
+Run ``north-top-signoff-1`` failed three checks, and passed the other 27
+(setup +0.421 ns, hold +0.127 ns, IR, DRC, LVS and the bench)::
+
+    FAIL  clocks       9 of 10 items passed
+        fail port_skew/func/slow_1p08V_125C/clk: 0.54011 ns (at most 0.5), u_link_rx.word_valid$_DFF_PN0_/CLK
+             at 1.455, mean 1.995; 37 of 37 port registers over
+    FAIL  constrained  17 of 19 items passed
+        fail endpoints/func: 6 endpoints are unconstrained: u_pg1/pg_id_in[0], u_pg1/pg_id_in[1], ...
+    FAIL  levels       0 of 1 items passed
+        fail pathgroup: build/north/signoff/pathgroup/report.json says PASS, but changed since: rtl/north/pathgroup.sv
+
+The north region holds nearly all of the top's registers, so the mean that
+the port budgets count from is the north region's, and the bottom row's tree,
+balanced to the partitions, stood 0.54 ns before it. The north build's
+clock-tree stage now brings the bottom row to the north region's mean. A
+feedthrough of the constant position has no launching register at the top,
+which leaves ``pg_id_in`` of ``u_pg1`` to ``u_pg3`` untimed, so ``pg_id_out``
+is registered again, as in release 1.1 (commit ``8c6543d``). The levels
+check failed because that change was made while the run was going.
