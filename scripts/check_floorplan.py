@@ -14,7 +14,8 @@ import sys
 # (265,035 um2) and by 1.090 after routing (274,263 um2): 54% x 1.054 / 1.090
 # gives 52.2%. At two paths per partition run dual-pg-route-3 grew them
 # (453,360 um2) by 1.042 and 1.088, which gives 51.7%; the build passes that
-# placed target.
+# placed target. With feedthrough lanes run north-pg-route-4 grew them
+# (442,075 um2) by 1.042 and 1.121, which gives 50.2%.
 UTILIZATION_TARGET = {"placed": 0.522, "routed": 0.540}
 UTILIZATION_TOLERANCE = 0.010
 NOT_CELLS = re.compile(r"sg13g2_(fill|decap)_")

@@ -104,7 +104,8 @@ proc macro_size {inst} {
 #
 # with A_cells the synthesized cell area plus the scan flops' growth, k = 1.10
 # for the clock tree and the repairs still to come (measured on the first
-# routed partition, run pg-signoff-3), u = 0.54 the utilization of
+# routed partition, run pg-signoff-3; the build passes it, since the north
+# build's feedthrough repeaters take it to 1.12), u = 0.54 the utilization of
 # the placeable area, and A_keepout the SRAMs with their halos. Each pair's
 # keep-out is the union of its two halo boxes, which the 20 um gap joins; a
 # memory without a partner keeps its own box.
@@ -113,7 +114,7 @@ set row_height    3.78
 set site_width    0.48
 set margin_x      [expr {5 * $site_width}]
 set margin_y      $row_height
-set allowance     1.10
+set allowance     $::env(PARTITION_ALLOWANCE)
 set utilization   0.54
 set core_width    [expr {floor(($die_width - 2 * $margin_x) / $site_width) * $site_width}]
 
