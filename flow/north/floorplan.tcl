@@ -74,12 +74,14 @@ set row_height [expr {[$site getHeight] / double($dbu)}]
 #
 #   W * h_north - A_macro = 2 * C - F_bottom
 #
-# C is the netlist's cell area times 1.22 for scan, the tree and the
-# repairs, the ratio that the dual-path top measured between its synthesized
-# cells (196,705 um2) and its routed cells (239,374 um2, run dual-top-route-9).
+# C is the netlist's cell area times 1.205 for scan, the tree and the
+# repairs, the ratio that this top measured between its synthesized cells
+# (220,903 um2) and its routed cells (266,080 um2, run north-top-route-3).
+# The dual-path top's 1.22 (run dual-top-route-9) had left the north region
+# two rows tall, at 49.0%.
 set channel     15.0
 set halo        15.0
-set growth      1.22
+set growth      1.205
 set bottom_rows $::env(INPUT_ROWS)
 
 set die_width     [expr {ceil($pg_width / $site_width - 1e-6) * $site_width}]
