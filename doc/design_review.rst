@@ -273,14 +273,14 @@ ID    Failing case                              Severity  Fix or resolution     
 ====  ========================================  ========  ========================================  ============================
 N1    The partition budgets of the Channel      serious   The north build has its own budgets       partition sign-off at
       Specification, section 11 (4.5 ns in and            (Channel Specification, section 14.6).    ``pathgroup_north`` with the
-      out, minimum 0), assume registered                  Each feedthrough arc is held between      feedthrough budgets, flat
-      lanes. On the ``bc_in`` to ``bc_out``               0.15 and 1.00 ns, a lane input is         timing of both modes at both
-      arc of ``u_pg2`` they add to 9.35 ns                budgeted at its latest arrival for setup  corners with the one-hop
-      against 7.05 ns, on about 312                       and its earliest for hold, and hold on    lanes reported by name, and
-      feedthrough arcs. A minimum of 0 at the             the hops into the north region counts     the floorplan check's pin
-      mean clock under-budgets hold into the              the north tree's lateness. Pin sides      sides
-      north region, whose tree is late, and               follow the lane directions (section
-      the pin sides of the Interface                      14.2).
+      out, minimum 0), assume registered                  Each feedthrough arc is held under        feedthrough budgets (run
+      lanes. On the ``bc_in`` to ``bc_out``               1.00 ns, a lane input is budgeted at its  ``north-pg-signoff-3``), flat
+      arc of ``u_pg2`` they add to 9.35 ns                latest arrival for setup and its          timing of both modes at both
+      against 7.05 ns, on about 312                       earliest for hold, and hold on the hops   corners with the one-hop
+      feedthrough arcs. A minimum of 0 at the             into the north region counts the north    lanes reported by name, and
+      mean clock under-budgets hold into the              tree's lateness. Pin sides follow the     the floorplan check's pin
+      north region, whose tree is late, and               lane directions (section 14.2).           sides (run
+      the pin sides of the Interface                                                                ``north-checks-1``)
       Specification, section 2, put ``bc_in``
       on the wrong edge.
 N2    The decoder and the resampler moved to    moderate  The status source register in the north   bench cases ``packets``,
@@ -288,27 +288,29 @@ N2    The decoder and the resampler moved to    moderate  The status source regi
       was launched only from the DAC                      the OR of the decoder's and the           ``underrun`` at the north
       synchronizer. A packet with ``rx_sop``              resampler's error pulses and launches     build, each checking the
       inside its payload was flagged in the               the lane, and the bottom row's status     cycle in which ``st_error``
-      north region while ``st_error`` stayed              output register drives the pins (Channel  rises
-      0.                                                  Specification, section 14.3).
+      north region while ``st_error`` stayed              output register drives the pins (Channel  rises (run
+      0.                                                  Specification, section 14.3).             ``north-top-signoff-2``)
 N3    The macro's straps were sized for 18 mV   moderate  The share is split, about 6 mV for the    sign-off's IR check at
       at 20 mA, the top's whole 1.5 %, while              straps and their cuts (0.3 ohm per rail,  ``londrina_north`` and the
       their landing moves among the north                 a strap alone at least L/14 um wide) and  project's EM and IR check at
       region's logic, about twelve times the              12 mV for the grid beneath. The top's IR  the macro's supply pins
-      current beside release 1.1's DAC row.               is run with the north region's activity
-      6 mV at the landing and a strap of the              before its TopMetal2 pitch is fixed
+      current beside release 1.1's DAC row.               is run with the north region's activity   (runs ``north-top-signoff-2``
+      6 mV at the landing and a strap of the              before its TopMetal2 pitch is fixed       and ``north-checks-1``)
       full share give 24 mV.                              (section 14.7).
-N4    The partition was planned nine rows       minor     Two or three rows shorter, about          partition floorplan check at
-      shorter, but it keeps its ``bc_in`` (81             1,090 um (an estimate), from the area     54 % at ``pathgroup_north``
-      flops) and slot-0 (65) registers, so                equation of section 9.2 at 54 % (section
-      only 199 lane flops go, and about 312               14.5).
-      lanes gain repeaters of 5,000 to
-      8,000 um^2.
+N4    The partition was planned nine rows       minor     From the area equation of section 9.2 at  partition floorplan check at
+      shorter, but it keeps its ``bc_in`` (81             54 % (section 14.5). The repeaters and    54 % at ``pathgroup_north``:
+      flops) and slot-0 (65) registers, so                hold cells took the allowance to 1.12,    55.2 % with the allowance of
+      only 199 lane flops go, and about 312               so the partition stays at release 1.1's   1.10 (run
+      lanes gain repeaters of 5,000 to                    289 rows, 1,099.98 um.                    ``north-pg-route-4``), 54.7 %
+      8,000 um^2.                                                                                   (run ``north-pg-route-5``)
 N5    The top's cell area left out its new      minor     C is about 259,000 um^2 in the north      top floorplan check at 50 %
-      lane registers. The input register of               region's equation, H_north about 516 um   at ``londrina_north``, and
-      ``path_sum`` (260 flops) and the link               and the strip about 4,960 um, 4.0:1       the die-area goal that joins
-      register (34) add about 19,000 um^2, so             (section 14.5, estimates).                at the north build's RTL
-      the north region at 50 % is about 516 um                                                      freeze
-      tall, not 480 um.
+      lane registers. The input register of               region's equation, H_north about 516 um   at ``londrina_north``: 49.0 %
+      ``path_sum`` (260 flops) and the link               and the strip about 4,960 um, 4.0:1       with the growth of 1.22 (run
+      register (34) add about 19,000 um^2, so             (estimates). Measured: C 267,958 um^2,    ``north-top-route-3``), 50.3 %
+      the north region at 50 % is about 516 um            H_north 526.02 um, 5,012.28 um, 4.03:1    with 1.205 (run
+      tall, not 480 um.                                   (section 14.5).                           ``north-top-route-4``); the
+                                                                                                    die-area goal joins at the
+                                                                                                    north build's RTL freeze
 ====  ========================================  ========  ========================================  ============================
 
 The check found sound the latency of 19 + D at every ratio, the north

@@ -449,8 +449,9 @@ valid word before.
 --------------------
 
 The partition's ports differ from sections 2 and 11 as given in the next
-table, at two paths. The ``bc_in`` register, the slot-0 result register and
-the error register are the only registers on the partition's lanes. The
+table, at two paths. The ``bc_in`` register, the slot-0 result register, the
+error register and the position registers are the only registers on the
+partition's lanes. The
 clock, reset, scan and test ports are unchanged.
 
 ======================  ====  =====  ======  ================================================
@@ -471,8 +472,7 @@ Port                    Dir   Width  Edge    Source and change from release 1.1
                                              register. Was registered.
 ``sd_out_error``        out   1      bottom  ``sd_in_error`` of the same cycle or the
                                              partition's error register. Was registered.
-``pg_id_out``           out   2      top     ``pg_id_in`` plus 1 of the same cycle, no
-                                             register. Was registered.
+``pg_id_out``           out   2      top     ``pg_id_in`` plus 1, registered. Unchanged.
 ``link_in_*``           in    34     bottom  New. ``link_in_valid``, ``link_in_i[11:0]``,
                                              ``link_in_q[11:0]``, ``link_in_cfg[7:0]`` and
                                              ``link_in_sop``, passed to ``link_out_*``.
@@ -519,8 +519,9 @@ Status error           The status source register holds in c + 1 the OR of
                        coefficient-write check of the write in its ``bc_in``
                        register in b. ``st_error`` is set from c + 1 when
                        ``u_pg0.sd_out_error`` is high in c.
-Position               ``pg_id_out`` is ``pg_id_in`` plus 1 in every cycle.
-                       Path decode uses ``pg_id_in``, which is constant.
+Position               ``pg_id_out`` in c + 1 is ``pg_id_in`` in c plus 1, and
+                       the path decode uses ``pg_id_in`` registered, as in
+                       release 1.1. ``u_pg3`` holds 3 from R0 + 6.
 =====================  =======================================================
 
 12.3 Cycle relations

@@ -1401,6 +1401,29 @@ F_b about 12,000 um^2 and W = 1,244.16 um, H_north is about 516 um. The
 bottom row holds about 2,500 um^2 of cells, so the north region's own density
 is about 51 %, which routes with room. These figures are estimates.
 
+The first pass measured the figures of the next table (runs
+``north-pg-route-5`` and ``north-top-route-4``, record
+``runs/north_first_pass.rst``). The partition's allowance is 1.12, not 1.10,
+since the feedthrough repeaters and hold cells grew its cells by 1.121 from
+synthesis with scan to routing (run ``north-pg-route-4``, which routed at
+55.2 %), and the top's growth is 1.205, not release 1.1's 1.22, which had
+left the north region two rows tall at 49.0 %.
+
+==============================  ==========================  ==========================
+Figure                          Estimate                    First pass
+==============================  ==========================  ==========================
+Partition, synthesized cells    about 32,000                31,374
+Partition outline               about 1,090 um tall         1,244.16 x 1,099.98 um,
+                                                            289 rows
+Partition utilization           54 %                        54.7 % routed
+Top, synthesized cells          about 14,700                16,454 (1,648 flops)
+Top cells after repair, C       about 259,000 um^2          267,958 um^2
+North region                    about 516 um                526.02 um
+Strip                           about 4,962 um, 3.99:1      1,244.16 x 5,012.28 um,
+                                                            4.03:1
+Top utilization                 50 %                        50.3 % routed
+==============================  ==========================  ==========================
+
 The macro keeps the position at the west end of the top edge, the
 orientation and the keep-out of section 9.3. The link register and the
 broadcast register stand along the north region's bottom edge above the lane

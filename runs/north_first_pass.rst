@@ -151,3 +151,42 @@ feedthrough of the constant position has no launching register at the top,
 which leaves ``pg_id_in`` of ``u_pg1`` to ``u_pg3`` untimed, so ``pg_id_out``
 is registered again, as in release 1.1 (commit ``8c6543d``). The levels
 check failed because that change was made while the run was going.
+
+Second pass: position register, bottom row balance and outlines
+--------------------------------------------------------------
+
+Run ``north-pg-route-4`` (position registered) routed the partition at
++0.215 ns after the ECO, but the routed floorplan check failed on
+utilization::
+
+    utilization 55.2% of 898380 um2 of rows (495685 um2 of cells), routed band 53.0 to 55.0%
+    FAIL utilization 55.2% outside the routed band 53.0 to 55.0%
+
+Its synthesized cells with scan (442,075 um2) grew by 1.042 at placement and
+1.121 after routing, against release 1.1's 1.042 and 1.088: the feedthrough
+repeaters and the hold cells on the lanes are the difference. Its sign-off
+was stopped. The north build now passes the partition an allowance of 1.12
+and a placed target of 50.2%, which gives 289 rows (run
+``north-pg-route-5``).
+
+Run ``north-top-route-3`` on that partition balanced the bottom row to the
+north region (2.098 ns against 2.129 ns, partitions 1.669 ns), but filled
+only 49.0% of its free area, at the edge of the band: the north region had
+been sized with release 1.1's growth of 1.22, where this top grew by 1.205.
+Run ``north-top-route-4`` sized it with 1.205.
+
+==================  ==========  ==========  ==========  ==========  ==========  =====  ===========
+Run                 placed      clock tree  global      routed      routed ECO  DRC    utilization
+==================  ==========  ==========  ==========  ==========  ==========  =====  ===========
+north-pg-route-4    +0.215      +0.209      +0.250      -0.068      +0.215      0      55.2%
+north-pg-route-5    +0.118      +0.189      +0.126      -0.299      +0.182      0      54.7%
+north-top-route-2   n/a         +0.505      +0.621      +0.041      +0.256      0      n/a
+north-top-route-3   n/a         +0.521      +0.668      +0.268      +0.268      0      49.0%
+north-top-route-4   n/a         +0.367      +0.807      +0.468      +0.468      0      50.3%
+==================  ==========  ==========  ==========  ==========  ==========  =====  ===========
+
+Hold after the ECO: +0.067 and +0.037 ns at the partition, +0.109, +0.139
+and +0.113 ns at the top. Run ``north-top-route-4`` measured the outline at
+1,244.16 x 5,012.28 um (4.03:1), the north region at 526.02 um, and the clock
+at 2.083 ns in the bottom row, 1.710 ns at the partitions' registers and
+2.106 ns in the north region (0.40 ns late).

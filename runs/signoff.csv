@@ -35,6 +35,24 @@ londrina_dual,setup_slack_ns,0.25167
 londrina_dual,synth_cells,14373
 londrina_dual,timed_endpoints,11461
 londrina_dual,wire_length_um,683139
+londrina_north,bench_cycles,11869
+londrina_north,bench_latency_excess_cycles,19
+londrina_north,bench_samples_per_kcycle,1000
+londrina_north,bench_steady_from_ns,56496.2
+londrina_north,bench_steady_to_ns,66146.1
+londrina_north,cell_area_um2,267958
+londrina_north,core_area_um2,6.23608e+06
+londrina_north,die_area_um2,6.23608e+06
+londrina_north,excepted_endpoints,4
+londrina_north,exceptions,6
+londrina_north,hold_slack_ns,0.066007
+londrina_north,max_delays_ns,7.272
+londrina_north,period_ns,7.272
+londrina_north,power_mw,190.723
+londrina_north,setup_slack_ns,0.397254
+londrina_north,synth_cells,16449
+londrina_north,timed_endpoints,12349
+londrina_north,wire_length_um,759414
 pathgroup,bench_cycles,10004
 pathgroup,bench_latency_excess_cycles,19
 pathgroup,bench_samples_per_kcycle,1000
@@ -69,3 +87,20 @@ pathgroup_dual,setup_slack_ns,0.310983
 pathgroup_dual,synth_cells,31099
 pathgroup_dual,timed_endpoints,20966
 pathgroup_dual,wire_length_um,1.81685e+06
+pathgroup_north,bench_cycles,11869
+pathgroup_north,bench_latency_excess_cycles,19
+pathgroup_north,bench_samples_per_kcycle,1000
+pathgroup_north,bench_steady_from_ns,56496.2
+pathgroup_north,bench_steady_to_ns,66146.1
+pathgroup_north,cell_area_um2,499454
+pathgroup_north,core_area_um2,1.3539e+06
+pathgroup_north,die_area_um2,1.36855e+06
+pathgroup_north,excepted_endpoints,0
+pathgroup_north,exceptions,2
+pathgroup_north,hold_slack_ns,0.058956
+pathgroup_north,period_ns,7.272
+pathgroup_north,power_mw,36.9935
+pathgroup_north,setup_slack_ns,0.058139
+pathgroup_north,synth_cells,31370
+pathgroup_north,timed_endpoints,19662
+pathgroup_north,wire_length_um,1.8973e+06
