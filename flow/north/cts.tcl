@@ -231,22 +231,24 @@ report_stage cts_built
 
 # ---- balance -----------------------------------------------------------------
 # The north region holds nearly all of the top's registers, so its mean
-# arrival is the mean against which the port budgets count, and the bottom
-# row's pin registers must stand near it. The bottom row's tree is therefore
-# brought to the north region's mean arrival by buffers ahead of its root,
-# one at a time. The north region stays later than the partitions by about
-# the 0.9 ns that its tree adds ahead of the registers beside the macro less
-# the partitions' own insertion, since the two share the spine. At the
-# partitions' mean instead, the bottom row stood 0.54 ns before the top's
-# mean, over the port skew limit of 0.5 ns (run north-top-signoff-1).
+# arrival is the mean against which the top's port budgets count, while
+# flat timing counts them from the partitions' registers, which are the
+# many. The north region stays later than the partitions by about the 0.9 ns
+# that its tree adds ahead of the registers beside the macro less the
+# partitions' own insertion, since the two share the spine. The bottom row's
+# tree is therefore brought halfway between the two by buffers ahead of its
+# root, one at a time. At the partitions' mean the bottom row stood 0.54 ns
+# before the top's mean, over the port skew limit of 0.5 ns (run
+# north-top-signoff-1); at the north region's mean the scan enable missed
+# hold into it by 5 ps in flat timing at the fast corner (run north-checks-1).
 set head $input_root
 set delays {}
 for {set step 0} {$step < 24} {incr step} {
   set arrivals [clock_arrivals]
-  set target   [lindex [dict get $arrivals dac_row] 0]
+  set target   [expr {([lindex [dict get $arrivals partitions] 0] + [lindex [dict get $arrivals dac_row] 0]) / 2.0}]
   set input    [lindex [dict get $arrivals input] 0]
-  puts [format "balance %2d: bottom row %.3f ns, partitions %.3f ns, north region %.3f ns" $step $input \
-    [lindex [dict get $arrivals partitions] 0] $target]
+  puts [format "balance %2d: bottom row %.3f ns, target %.3f ns, partitions %.3f ns, north region %.3f ns" \
+    $step $input $target [lindex [dict get $arrivals partitions] 0] [lindex [dict get $arrivals dac_row] 0]]
   if {$input >= $target - 0.06} {
     break
   }
