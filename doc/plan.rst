@@ -1555,3 +1555,17 @@ RTL freeze. The testbench is that of release 1.1 and runs the cases of
 section 13.6, which the model writes with the cycle relations of the
 Interface Specification, section 12. The bench's latency figure is expected
 at 19. Releases 1.0 and 1.1 rebuild unchanged, with byte-identical GDS.
+
+14.9 RTL freeze
+---------------
+
+The north build's RTL is frozen at commit ``8c6543d``. Its first full pass
+called for two RTL changes, each from a report: the position is registered
+in the partition for its decode, since the decode from ``pg_id_in`` at its
+lane budget missed by 3.1 ns in synthesis, and ``pg_id_out`` is registered,
+since a feedthrough of the constant position left ``pg_id_in`` of ``u_pg1``
+to ``u_pg3`` without a launching register at the top (run
+``north-top-signoff-1``). On that RTL both north levels give SIGNOFF PASS
+(runs ``north-pg-signoff-3`` and ``north-top-signoff-2``). Coverage is judged
+on every run from this freeze on.
+

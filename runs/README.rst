@@ -5,129 +5,148 @@ Each row is a run that decided something, newest last. Slack is in ns at the
 slow corner for setup and the fast corner for hold; overflow is global-route
 overflow after repair; area is standard cells without macros.
 
-======================  ==================  =========  ========  ========  ========  =====  =================
-run                     stage reached       WNS        TNS       hold      overflow  DRC    area (um2)
-======================  ==================  =========  ========  ========  ========  =====  =================
-``trial-paths``         synthesis           n/a        n/a       n/a       n/a       n/a    226,659 (1 path)
-``pg-place-1``          placement           -0.158     -0.984    n/a       n/a       n/a    410,668 (2 paths)
-``pg-place``            placement           +0.611     0.000     n/a       n/a       n/a    263,231
-``top-place-1``         placement           -0.441     -2.02     n/a       n/a       n/a    212,884
-``pg-signoff-1``        sign-off (FAIL)     +0.366     0.000     +0.077    0         0      275,611
-``top-route-1``         routing             +0.529     0.000     +0.059    0         1      224,913
-``top-route-2``         routing             +0.458     0.000     -0.062    0         0      228,455
-``flat-timing-1``       flat timing         +0.276     0.000     -0.029    n/a       n/a    n/a
-``top-route-3``         routing             +0.557     0.000     +0.053    0         0      228,455
-``pg-signoff-3``        sign-off (PASS)     +0.366     0.000     +0.077    0         0      277,356
-``top-signoff-1``       sign-off (FAIL)     +0.512     0.000     +0.038    0         0      228,455
-``top-signoff-2``       sign-off (PASS)     +0.512     0.000     +0.038    0         0      228,455
-``flat-timing-2``       flat timing         +0.297     0.000     +0.001    n/a       n/a    n/a
-``flat-timing-3``       flat timing         +0.367     0.000     +0.007    n/a       n/a    n/a
-``pg-floorplan-4``      routing             +0.582     0.000     +0.057    0         0      274,263
-``top-cts-4``           clock tree (FAIL)   n/a        n/a       n/a       GRT-0116  n/a    n/a
-``top-route-4``         routing             +0.504     0.000     +0.064    0         61     226,040
-``top-route-5``         routing             +0.471     0.000     +0.066    0         0      225,421
-``pg-signoff-4``        sign-off (FAIL)     +0.492     0.000     +0.054    0         0      274,263
-``top-signoff-3``       sign-off (FAIL)     +0.426     0.000     +0.065    0         0      225,421
-``flat-timing-4``       flat timing         +0.426     0.000     +0.064    n/a       n/a    n/a
-``pg-signoff-5``        sign-off (PASS)     +0.492     0.000     +0.054    0         0      274,263
-``top-signoff-4``       sign-off (PASS)     +0.426     0.000     +0.065    0         0      225,421
-``checks-4``            own checks (PASS)   n/a        n/a       n/a       n/a       n/a    n/a
-``pg-signoff-6``        sign-off (PASS)     +0.492     0.000     +0.054    0         0      274,263
-``top-signoff-5``       sign-off (FAIL)     +0.092     0.000     +0.046    0         0      223,440
-``top-route-6``         routing             +0.375     0.000     +0.041    0         0      225,125
-``top-signoff-6``       sign-off (PASS)     +0.271     0.000     +0.044    0         0      225,125
-``checks-6``            own checks (PASS)   +0.195     0.000     +0.064    n/a       n/a    n/a
-``pg-signoff-7``        sign-off (PASS)     +0.492     0.000     +0.054    0         0      274,263
-``top-signoff-7``       sign-off (PASS)     +0.271     0.000     +0.044    0         0      225,125
-``checks-7``            own checks (PASS)   +0.195     0.000     +0.064    n/a       n/a    n/a
-``pg-release-1``        release (PASS)      +0.492     0.000     +0.054    0         0      274,263
-``top-release-1``       release (PASS)      +0.271     0.000     +0.044    0         0      225,125
-``antenna-strict-1``    strict antenna      n/a        n/a       n/a       n/a       0      n/a
-``pg-signoff-8``        sign-off (PASS)     +0.492     0.000     +0.054    0         0      274,263
-``top-signoff-8``       sign-off (PASS)     +0.271     0.000     +0.044    0         0      225,125
-``checks-8``            own checks (FAIL)   +0.195     0.000     +0.064    n/a       n/a    n/a
-``antenna-strict-2``    strict antenna      n/a        n/a       n/a       n/a       0      n/a
-``pg-signoff-9``        sign-off (PASS)     +0.492     0.000     +0.054    0         0      274,263
-``top-signoff-9``       sign-off (PASS)     +0.271     0.000     +0.044    0         0      225,125
-``checks-9``            own checks (PASS)   +0.195     0.000     +0.064    n/a       n/a    n/a
-``antenna-strict-3``    strict antenna      n/a        n/a       n/a       n/a       0      n/a
-``ci-3``                CI (PASS)           n/a        n/a       n/a       n/a       n/a    n/a
-``dual-trial``          synthesis           n/a        n/a       n/a       n/a       n/a    412,471 (each)
-``dual-pg-route-1``     routing             -0.407     -1.168    +0.061    0         0      n/a
-``dual-pg-signoff-1``   sign-off (stopped)  -0.571     -2.174    n/a       0         n/a    n/a
-``dual-top-route-1``    routing             +0.513     0.000     +0.058    0         2      n/a
-``dual-pg-route-2``     routing             -0.066     -0.089    +0.049    0         0      n/a
-``dual-pg-eco-1``       routed ECO          +0.104     0.000     +0.049    0         0      n/a
-``dual-pg-route-3``     routed ECO          +0.104     0.000     +0.049    0         0      493,252
-``dual-top-route-2``    routing             +0.458     0.000     +0.037    0         0      237,712
-``dual-pg-signoff-2``   sign-off (FAIL)     +0.009     0.000     +0.058    0         0      493,252
-``dual-top-signoff-1``  sign-off (stopped)  n/a        n/a       n/a       0         n/a    237,712
-``dual-checks-1``       own checks (FAIL)   -0.067     -0.294    n/a       n/a       n/a    n/a
-``dual-pg-route-4``     routed ECO          +0.104     0.000     +0.049    0         0      493,270
-``dual-top-route-3``    routing             +0.295     0.000     +0.049    0         0      239,782
-``dual-pg-signoff-3``   sign-off (PASS)     +0.009     0.000     +0.058    0         0      493,270
-``dual-top-signoff-2``  sign-off (PASS)     +0.169     0.000     +0.044    0         0      239,782
-``dual-flat-2``         flat timing (FAIL)  n/a        n/a       n/a       n/a       n/a    n/a
-``dual-flat-3``         flat timing         +0.010     0.000     +0.072    n/a       n/a    n/a
-``dual-checks-2``       own checks (FAIL)   +0.010     0.000     +0.072    n/a       n/a    n/a
-``dual-antenna-1``      strict antenna      n/a        n/a       n/a       n/a       0      n/a
-``pg-signoff-10``       sign-off (PASS)     +0.492     0.000     +0.054    0         0      274,263
-``top-signoff-10``      sign-off (PASS)     +0.271     0.000     +0.044    0         0      225,125
-``checks-10``           own checks (PASS)   +0.195     0.000     +0.064    n/a       0      n/a
-``ci-4``                CI (PASS)           n/a        n/a       n/a       n/a       n/a    n/a
-``dual-pg-signoff-4``   sign-off (PASS)     +0.009     0.000     +0.058    0         0      493,270
-``dual-top-signoff-3``  sign-off (PASS)     +0.169     0.000     +0.044    0         0      239,782
-``dual-checks-3``       own checks (FAIL)   +0.010     0.000     +0.072    n/a       0      n/a
-``dual-pg-route-5``     routed ECO          -0.138     -0.257    +0.095    0         0      n/a
-``dual-pg-route-6``     routed ECO          +0.407     0.000     +0.085    0         0      489,095
-``dual-pg-signoff-6``   sign-off (PASS)     +0.311     0.000     +0.054    0         0      489,095
-``dual-top-rows-55``    global route        +0.707     0.000     +0.054    0         n/a    243,126
-``dual-top-rows-52``    routing             +0.127     0.000     +0.067    0         0      240,292
-``dual-top-rows-50``    routing             -0.076     -0.076    +0.039    0         0      245,886
-``dual-top-rows-49``    global route        +0.491     0.000     +0.050    0         n/a    243,108
-``dual-top-route-4``    routed ECO          +0.211     0.000     +0.083    0         1      241,899
-``dual-top-route-5``    routed ECO          +0.211     0.000     +0.083    0         1      241,899
-``dual-top-route-6``    routed ECO          +0.314     0.000     +0.057    0         0      239,374
-``dual-top-route-7``    routed ECO          -0.085     -0.119    +0.059    0         0      241,498
-``dual-top-route-8``    routed ECO          -0.077     -0.131    +0.059    0         0      n/a
-``dual-top-route-9``    routed ECO          +0.314     0.000     +0.057    0         0      239,374
-``dual-top-signoff-4``  sign-off (PASS)     +0.252     0.000     +0.056    0         0      239,374
-``dual-flat-4``         flat timing         +0.252     0.000     +0.093    n/a       n/a    n/a
-``dual-checks-4``       own checks (FAIL)   +0.252     0.000     +0.093    n/a       n/a    n/a
-``pg-signoff-11``       sign-off (PASS)     +0.492     0.000     +0.054    0         0      274,263
-``top-signoff-11``      sign-off (PASS)     +0.271     0.000     +0.044    0         0      225,125
-``checks-11``           own checks (PASS)   +0.195     0.000     +0.064    n/a       0      n/a
-``dual-pg-signoff-7``   sign-off (PASS)     +0.311     0.000     +0.054    0         0      489,095
-``dual-top-signoff-5``  sign-off (PASS)     +0.252     0.000     +0.056    0         0      239,374
-``dual-checks-5``       own checks (FAIL)   +0.252     0.000     +0.093    n/a       0      n/a
-``ci-5``                CI (PASS)           n/a        n/a       n/a       n/a       n/a    n/a
-``dual-pg-release-1``   release (PASS)      +0.311     0.000     +0.054    0         0      489,095
-``dual-top-release-1``  release (PASS)      +0.252     0.000     +0.056    0         0      239,374
-``dual-pg-mutants-2``   mutants, seed 2     n/a        n/a       n/a       n/a       n/a    n/a
-``dual-top-mutants-2``  mutants (FAIL)      n/a        n/a       n/a       n/a       n/a    n/a
-``dual-top-mutants-3``  mutants (FAIL)      n/a        n/a       n/a       n/a       n/a    n/a
-``dual-pg-cases-1``     bench, mutants      n/a        n/a       n/a       n/a       n/a    n/a
-``dual-top-cases-1``    bench, mutants      n/a        n/a       n/a       n/a       n/a    n/a
-``ci-6``                CI (FAIL)           n/a        n/a       n/a       n/a       n/a    n/a
-``dual-pg-cases-2``     bench, mutants      n/a        n/a       n/a       n/a       n/a    n/a
-``dual-top-cases-2``    bench, mutants      n/a        n/a       n/a       n/a       n/a    n/a
-``ci-7``                CI (PASS)           n/a        n/a       n/a       n/a       n/a    n/a
-``dual-top-mutants-4``  mutants (FAIL)      n/a        n/a       n/a       n/a       n/a    n/a
-``dual-pg-mutants-3``   mutants, seed 2     n/a        n/a       n/a       n/a       n/a    n/a
-``dual-top-mutants-5``  mutants             n/a        n/a       n/a       n/a       n/a    n/a
-``dual-pg-mutants-4``   mutants             n/a        n/a       n/a       n/a       n/a    n/a
-``dual-mutant-proofs``  mutant proofs       n/a        n/a       n/a       n/a       n/a    n/a
-``dual-pg-equiv-1``     equivalence (open)  n/a        n/a       n/a       n/a       n/a    n/a
-======================  ==================  =========  ========  ========  ========  =====  =================
+=======================  ==================  =========  ========  ========  ========  =====  =================
+run                      stage reached       WNS        TNS       hold      overflow  DRC    area (um2)
+=======================  ==================  =========  ========  ========  ========  =====  =================
+``trial-paths``          synthesis           n/a        n/a       n/a       n/a       n/a    226,659 (1 path)
+``pg-place-1``           placement           -0.158     -0.984    n/a       n/a       n/a    410,668 (2 paths)
+``pg-place``             placement           +0.611     0.000     n/a       n/a       n/a    263,231
+``top-place-1``          placement           -0.441     -2.02     n/a       n/a       n/a    212,884
+``pg-signoff-1``         sign-off (FAIL)     +0.366     0.000     +0.077    0         0      275,611
+``top-route-1``          routing             +0.529     0.000     +0.059    0         1      224,913
+``top-route-2``          routing             +0.458     0.000     -0.062    0         0      228,455
+``flat-timing-1``        flat timing         +0.276     0.000     -0.029    n/a       n/a    n/a
+``top-route-3``          routing             +0.557     0.000     +0.053    0         0      228,455
+``pg-signoff-3``         sign-off (PASS)     +0.366     0.000     +0.077    0         0      277,356
+``top-signoff-1``        sign-off (FAIL)     +0.512     0.000     +0.038    0         0      228,455
+``top-signoff-2``        sign-off (PASS)     +0.512     0.000     +0.038    0         0      228,455
+``flat-timing-2``        flat timing         +0.297     0.000     +0.001    n/a       n/a    n/a
+``flat-timing-3``        flat timing         +0.367     0.000     +0.007    n/a       n/a    n/a
+``pg-floorplan-4``       routing             +0.582     0.000     +0.057    0         0      274,263
+``top-cts-4``            clock tree (FAIL)   n/a        n/a       n/a       GRT-0116  n/a    n/a
+``top-route-4``          routing             +0.504     0.000     +0.064    0         61     226,040
+``top-route-5``          routing             +0.471     0.000     +0.066    0         0      225,421
+``pg-signoff-4``         sign-off (FAIL)     +0.492     0.000     +0.054    0         0      274,263
+``top-signoff-3``        sign-off (FAIL)     +0.426     0.000     +0.065    0         0      225,421
+``flat-timing-4``        flat timing         +0.426     0.000     +0.064    n/a       n/a    n/a
+``pg-signoff-5``         sign-off (PASS)     +0.492     0.000     +0.054    0         0      274,263
+``top-signoff-4``        sign-off (PASS)     +0.426     0.000     +0.065    0         0      225,421
+``checks-4``             own checks (PASS)   n/a        n/a       n/a       n/a       n/a    n/a
+``pg-signoff-6``         sign-off (PASS)     +0.492     0.000     +0.054    0         0      274,263
+``top-signoff-5``        sign-off (FAIL)     +0.092     0.000     +0.046    0         0      223,440
+``top-route-6``          routing             +0.375     0.000     +0.041    0         0      225,125
+``top-signoff-6``        sign-off (PASS)     +0.271     0.000     +0.044    0         0      225,125
+``checks-6``             own checks (PASS)   +0.195     0.000     +0.064    n/a       n/a    n/a
+``pg-signoff-7``         sign-off (PASS)     +0.492     0.000     +0.054    0         0      274,263
+``top-signoff-7``        sign-off (PASS)     +0.271     0.000     +0.044    0         0      225,125
+``checks-7``             own checks (PASS)   +0.195     0.000     +0.064    n/a       n/a    n/a
+``pg-release-1``         release (PASS)      +0.492     0.000     +0.054    0         0      274,263
+``top-release-1``        release (PASS)      +0.271     0.000     +0.044    0         0      225,125
+``antenna-strict-1``     strict antenna      n/a        n/a       n/a       n/a       0      n/a
+``pg-signoff-8``         sign-off (PASS)     +0.492     0.000     +0.054    0         0      274,263
+``top-signoff-8``        sign-off (PASS)     +0.271     0.000     +0.044    0         0      225,125
+``checks-8``             own checks (FAIL)   +0.195     0.000     +0.064    n/a       n/a    n/a
+``antenna-strict-2``     strict antenna      n/a        n/a       n/a       n/a       0      n/a
+``pg-signoff-9``         sign-off (PASS)     +0.492     0.000     +0.054    0         0      274,263
+``top-signoff-9``        sign-off (PASS)     +0.271     0.000     +0.044    0         0      225,125
+``checks-9``             own checks (PASS)   +0.195     0.000     +0.064    n/a       n/a    n/a
+``antenna-strict-3``     strict antenna      n/a        n/a       n/a       n/a       0      n/a
+``ci-3``                 CI (PASS)           n/a        n/a       n/a       n/a       n/a    n/a
+``dual-trial``           synthesis           n/a        n/a       n/a       n/a       n/a    412,471 (each)
+``dual-pg-route-1``      routing             -0.407     -1.168    +0.061    0         0      n/a
+``dual-pg-signoff-1``    sign-off (stopped)  -0.571     -2.174    n/a       0         n/a    n/a
+``dual-top-route-1``     routing             +0.513     0.000     +0.058    0         2      n/a
+``dual-pg-route-2``      routing             -0.066     -0.089    +0.049    0         0      n/a
+``dual-pg-eco-1``        routed ECO          +0.104     0.000     +0.049    0         0      n/a
+``dual-pg-route-3``      routed ECO          +0.104     0.000     +0.049    0         0      493,252
+``dual-top-route-2``     routing             +0.458     0.000     +0.037    0         0      237,712
+``dual-pg-signoff-2``    sign-off (FAIL)     +0.009     0.000     +0.058    0         0      493,252
+``dual-top-signoff-1``   sign-off (stopped)  n/a        n/a       n/a       0         n/a    237,712
+``dual-checks-1``        own checks (FAIL)   -0.067     -0.294    n/a       n/a       n/a    n/a
+``dual-pg-route-4``      routed ECO          +0.104     0.000     +0.049    0         0      493,270
+``dual-top-route-3``     routing             +0.295     0.000     +0.049    0         0      239,782
+``dual-pg-signoff-3``    sign-off (PASS)     +0.009     0.000     +0.058    0         0      493,270
+``dual-top-signoff-2``   sign-off (PASS)     +0.169     0.000     +0.044    0         0      239,782
+``dual-flat-2``          flat timing (FAIL)  n/a        n/a       n/a       n/a       n/a    n/a
+``dual-flat-3``          flat timing         +0.010     0.000     +0.072    n/a       n/a    n/a
+``dual-checks-2``        own checks (FAIL)   +0.010     0.000     +0.072    n/a       n/a    n/a
+``dual-antenna-1``       strict antenna      n/a        n/a       n/a       n/a       0      n/a
+``pg-signoff-10``        sign-off (PASS)     +0.492     0.000     +0.054    0         0      274,263
+``top-signoff-10``       sign-off (PASS)     +0.271     0.000     +0.044    0         0      225,125
+``checks-10``            own checks (PASS)   +0.195     0.000     +0.064    n/a       0      n/a
+``ci-4``                 CI (PASS)           n/a        n/a       n/a       n/a       n/a    n/a
+``dual-pg-signoff-4``    sign-off (PASS)     +0.009     0.000     +0.058    0         0      493,270
+``dual-top-signoff-3``   sign-off (PASS)     +0.169     0.000     +0.044    0         0      239,782
+``dual-checks-3``        own checks (FAIL)   +0.010     0.000     +0.072    n/a       0      n/a
+``dual-pg-route-5``      routed ECO          -0.138     -0.257    +0.095    0         0      n/a
+``dual-pg-route-6``      routed ECO          +0.407     0.000     +0.085    0         0      489,095
+``dual-pg-signoff-6``    sign-off (PASS)     +0.311     0.000     +0.054    0         0      489,095
+``dual-top-rows-55``     global route        +0.707     0.000     +0.054    0         n/a    243,126
+``dual-top-rows-52``     routing             +0.127     0.000     +0.067    0         0      240,292
+``dual-top-rows-50``     routing             -0.076     -0.076    +0.039    0         0      245,886
+``dual-top-rows-49``     global route        +0.491     0.000     +0.050    0         n/a    243,108
+``dual-top-route-4``     routed ECO          +0.211     0.000     +0.083    0         1      241,899
+``dual-top-route-5``     routed ECO          +0.211     0.000     +0.083    0         1      241,899
+``dual-top-route-6``     routed ECO          +0.314     0.000     +0.057    0         0      239,374
+``dual-top-route-7``     routed ECO          -0.085     -0.119    +0.059    0         0      241,498
+``dual-top-route-8``     routed ECO          -0.077     -0.131    +0.059    0         0      n/a
+``dual-top-route-9``     routed ECO          +0.314     0.000     +0.057    0         0      239,374
+``dual-top-signoff-4``   sign-off (PASS)     +0.252     0.000     +0.056    0         0      239,374
+``dual-flat-4``          flat timing         +0.252     0.000     +0.093    n/a       n/a    n/a
+``dual-checks-4``        own checks (FAIL)   +0.252     0.000     +0.093    n/a       n/a    n/a
+``pg-signoff-11``        sign-off (PASS)     +0.492     0.000     +0.054    0         0      274,263
+``top-signoff-11``       sign-off (PASS)     +0.271     0.000     +0.044    0         0      225,125
+``checks-11``            own checks (PASS)   +0.195     0.000     +0.064    n/a       0      n/a
+``dual-pg-signoff-7``    sign-off (PASS)     +0.311     0.000     +0.054    0         0      489,095
+``dual-top-signoff-5``   sign-off (PASS)     +0.252     0.000     +0.056    0         0      239,374
+``dual-checks-5``        own checks (FAIL)   +0.252     0.000     +0.093    n/a       0      n/a
+``ci-5``                 CI (PASS)           n/a        n/a       n/a       n/a       n/a    n/a
+``dual-pg-release-1``    release (PASS)      +0.311     0.000     +0.054    0         0      489,095
+``dual-top-release-1``   release (PASS)      +0.252     0.000     +0.056    0         0      239,374
+``dual-pg-mutants-2``    mutants, seed 2     n/a        n/a       n/a       n/a       n/a    n/a
+``dual-top-mutants-2``   mutants (FAIL)      n/a        n/a       n/a       n/a       n/a    n/a
+``dual-top-mutants-3``   mutants (FAIL)      n/a        n/a       n/a       n/a       n/a    n/a
+``dual-pg-cases-1``      bench, mutants      n/a        n/a       n/a       n/a       n/a    n/a
+``dual-top-cases-1``     bench, mutants      n/a        n/a       n/a       n/a       n/a    n/a
+``ci-6``                 CI (FAIL)           n/a        n/a       n/a       n/a       n/a    n/a
+``dual-pg-cases-2``      bench, mutants      n/a        n/a       n/a       n/a       n/a    n/a
+``dual-top-cases-2``     bench, mutants      n/a        n/a       n/a       n/a       n/a    n/a
+``ci-7``                 CI (PASS)           n/a        n/a       n/a       n/a       n/a    n/a
+``dual-top-mutants-4``   mutants (FAIL)      n/a        n/a       n/a       n/a       n/a    n/a
+``dual-pg-mutants-3``    mutants, seed 2     n/a        n/a       n/a       n/a       n/a    n/a
+``dual-top-mutants-5``   mutants             n/a        n/a       n/a       n/a       n/a    n/a
+``dual-pg-mutants-4``    mutants             n/a        n/a       n/a       n/a       n/a    n/a
+``dual-mutant-proofs``   mutant proofs       n/a        n/a       n/a       n/a       n/a    n/a
+``dual-pg-equiv-1``      equivalence (open)  n/a        n/a       n/a       n/a       n/a    n/a
+``north-trial``          synthesis           n/a        n/a       n/a       n/a       n/a    401,873; 220,903
+``north-pg-place-1``     placement           -0.067     -0.092    n/a       n/a       n/a    n/a
+``north-pg-route-1``     routing, ECO        -0.018     -0.019    +0.036    0         0      n/a
+``north-pg-route-2``     routing, ECO        +0.022     0.000     +0.041    0         0      n/a
+``north-pg-route-3``     routing, ECO        +0.201     0.000     +0.067    0         0      490,757
+``north-pg-signoff-1``   sign-off (FAIL)     n/a        n/a       n/a       0         0      n/a
+``north-pg-signoff-2``   sign-off (PASS)     +0.115     0.000     +0.076    0         0      490,760
+``north-top-route-1``    routing, ECO        +0.496     0.000     +0.132    0         0      266,910
+``north-top-signoff-1``  sign-off (FAIL)     +0.421     0.000     +0.127    0         0      266,910
+``north-pg-route-4``     routing, ECO        +0.215     0.000     +0.067    0         0      495,685
+``north-top-route-2``    routing, ECO        +0.256     0.000     +0.109    0         0      n/a
+``north-pg-route-5``     routing, ECO        +0.182     0.000     +0.037    0         0      499,454
+``north-top-route-3``    routing, ECO        +0.268     0.000     +0.139    0         0      266,080
+``north-top-route-4``    routing, ECO        +0.468     0.000     +0.113    0         0      267,958
+``north-pg-signoff-3``   sign-off (PASS)     +0.058     0.000     +0.059    0         0      499,450
+``north-top-signoff-2``  sign-off (PASS)     +0.397     0.000     +0.066    0         0      267,960
+``north-checks-1``       own checks (PASS)   FLATSETUP  0.000     FLATHOLD  n/a       MARKS  n/a
+=======================  ==================  =========  ========  ========  ========  =====  =================
 
 The records are ``trial_synthesis_paths.rst``, ``pathgroup_place_sram_read.rst``,
 ``londrina_outline.rst``, ``pathgroup_signoff.rst``, ``reset_random_start.rst``,
 ``partition_hop_hold.rst``, ``londrina_signoff.rst``, ``floorplan_checks.rst``,
 ``upsampler_mutants.rst``, ``clock_spine.rst``, ``outline_signoff.rst``,
 ``release_rebuild.rst``, ``release_1_0.rst``, ``antenna_strict.rst``,
-``dual_first_pass.rst``, ``dual_closure.rst``, ``release_1_1.rst`` and
-``mutants_seed2.rst``; the ``dual-`` runs are those of the dual-path
-derivative, in ``build/dual``. The
+``dual_first_pass.rst``, ``dual_closure.rst``, ``release_1_1.rst``,
+``mutants_seed2.rst`` and ``north_first_pass.rst``; the ``dual-`` runs are
+those of the dual-path derivative, in ``build/dual``, and the ``north-`` runs
+those of the north derivative, in ``build/north`` (area: the partition's
+cells, then the top's, both after repair; the trial's are synthesized). The
 ``dual-top-rows-`` runs tried input regions of 55 to 49 rows against the
 first pass's partition, in separate work trees, and their area is the top's
 cells on global routes. Runs ``pg-signoff-10``, ``top-signoff-10`` and

@@ -12,16 +12,29 @@ The specification is `doc/plan.rst`, the port and register behaviour
 `doc/design_review.rst`, the chip team's integration notes
 `doc/integration.rst` and the implementation report `doc/implementation.rst`.
 
-The same RTL is built in two ways. Release 1.0, the default build (`make`),
+The channel is built in three ways. Release 1.0, the default build (`make`),
 has one path per partition, four paths and 12 SRAMs. Release 1.1, the
 dual-path derivative (`make PATHS=2`, results in `build/dual`), has the two
-paths per partition of the requirements, eight paths and 16 SRAMs. Every
-figure below names its release.
+paths per partition of the requirements, eight paths and 16 SRAMs. The north
+derivative (`make PATHS=2 FLOORPLAN=north`, results in `build/north`), in
+progress, has the same paths and memories, passes every lane through the
+partitions without a register and puts the top's logic beside the DAC macro
+at the top edge (specification, section 14). Every figure below names its
+build.
 
-<img src="doc/layout_dual.png" alt="Release 1.1, routed: input region at the bottom, four partitions, DAC row with the macro at the top left" width="120">
+<img src="doc/layout_north.png" alt="North derivative, routed: bottom row, four partitions, north region with the DAC macro at the top left" width="120">
 
 ## Status
 
+- **North derivative (two paths, one-hop lanes), in progress: first full
+  pass done, RTL frozen at commit `8c6543d`.** Figures are from commit
+  `83bd67a` (runs `north-pg-signoff-3`, `north-top-signoff-2` and
+  `north-checks-1`, record `runs/north_first_pass.rst`). Both levels give
+  SIGNOFF PASS (`pathgroup_north` 28 checks, `londrina_north` 30 checks), and
+  the project's own checks pass on the routed layouts, the top's utilization
+  (50.3% of its free area) included. The derivative's die-area goals join
+  its limits at this freeze and have not been run against yet; it has no
+  release, hand-off or clean-checkout `make signoff` run.
 - **Release 1.1 (two paths), not signed off in full.** Figures are from
   commit `515ae49`, built from a clean checkout by `make PATHS=2 signoff`
   (runs `dual-pg-signoff-7`, `dual-top-signoff-5` and `dual-checks-5`),
@@ -120,6 +133,44 @@ runs are in `runs/`.
 | DRC, LVS, antennas | clean | 0 at both levels; strict antenna check 0 markers | 0 at both levels; strict antenna check 0 markers | signoffs; antenna-strict-1, dual-checks-5 |
 | coverage, mutants | 90%, 26 of 30, 14 of 20 | lines 99.7%, branches 99.2% (top); bars passed | lines and branches 100%, mutants 100% at both levels | top-signoff-7; dual-top-signoff-5 |
 
+## North derivative
+
+The north derivative builds the channel at two paths per partition with the
+top beside the DAC macro: its levels are `pathgroup_north` and
+`londrina_north` (`make PATHS=2 FLOORPLAN=north`, results in `build/north`),
+its specification is section 14 of `doc/plan.rst` and section 12 of
+`doc/interface.rst`, and its review rows are N1 to N5 of
+`doc/design_review.rst`. Every lane crosses the partitions as a buffered
+feedthrough, so the broadcast runs the full length of the strip from the
+resampler to `u_pg0` in one clock and the results run back up to `path_sum`
+in one clock. The bottom row holds the pin, reset and status registers; the
+north region holds the rest of the top's logic with the macro in its
+north-west corner. Releases 1.0 and 1.1 build from files that the north build
+leaves unchanged. The record of its first pass is `runs/north_first_pass.rst`.
+
+| run | what | result |
+|---|---|---|
+| north-trial | trial synthesis of both levels | partition 31,210 cells (ceiling 34,000), top 16,413 (ceiling 28,000) |
+| north-pg-signoff-3 | sign-off of the partition, `--record` | SIGNOFF PASS, 28 checks: setup +0.058 ns, hold +0.059 ns |
+| north-top-signoff-2 | sign-off of the top, `--record` | SIGNOFF PASS, 30 checks: setup +0.397 ns, hold +0.066 ns |
+| north-checks-1 | own checks on those layouts | CHECKS_RESULT |
+
+- **Closed in the first pass:** timing at both levels in both modes at both
+  corners with the feedthrough budgets, and flat with the one-hop lanes by
+  name; the partition at 54.7% and the top at 50.3% of their areas, the
+  top's target that release 1.1 misses; the strip at 1,244.16 x 5,012.28 um
+  (4.03:1); latency 19 cycles and 1000 samples per 1000 cycles; IR, the
+  macro's straps at the split share, DRC, LVS and antennas; coverage and the
+  mutant bars.
+- **Open:** the derivative's die-area goals join its limits at this freeze
+  and have not been run against; it has no release run, hand-off or run of
+  `make PATHS=2 FLOORPLAN=north signoff` from a clean checkout yet; its
+  feedthrough arcs are timed against about 0.13 ns less than their budget,
+  since the derates apply to the budgets' reference clock; the north region is
+  clocked about 0.40 ns after the partitions, within the 0.5 ns of its
+  budgets, and the bottom row is brought to it by a chain of 15 delay
+  buffers ahead of its tree.
+
 ## Release 1.1
 
 Release 1.1 is the dual-path derivative at commit `515ae49`: the same RTL at
@@ -217,12 +268,13 @@ equivalence tools, which `tools/README.rst` names with the step each runs.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the CI test: `make ci` (model tests, sign-off of function and lock, both levels through placement with their floorplan checks, the partition's equivalence proof and the early constraint checks; then the same functional checks of release 1.1 and its partition through placement) |
+| `bash .ci/run` | the CI test: `make ci` (the model's tests and the sign-off's lock, design, bench, coverage and mutant checks at all three builds; the north build's partition and top through placement with their floorplan checks, the partition's equivalence proof and the early constraint checks of both levels) |
 | `make gds-pathgroup views-pathgroup` | the partition to GDS, final abstract and one timing view per corner |
 | `make gds-londrina` | the top to GDS on those views |
 | `make signoff` | both levels from a clean checkout to GDS, the sign-off of each level and the project's own checks (floorplan, scan shift, four-state reset, flat timing, DAC macro, strict antenna) |
 | `make handoff HANDOFF_RUNS="pathgroup=RUN londrina=RUN"` | the hand-off views under `build/handoff/` with a manifest of sources, checksums, commit and sign-off runs |
 | `make PATHS=2 signoff` | the same for release 1.1, the dual-path derivative, in `build/dual` |
 | `make PATHS=2 handoff HANDOFF_RUNS="pathgroup=RUN londrina=RUN"` | release 1.1's hand-off views under `build/dual/handoff/` |
+| `make PATHS=2 FLOORPLAN=north signoff` | the same for the north derivative, in `build/north` |
 
 Runs and their records are in `runs/`; open items are in `signoff/pending`.
