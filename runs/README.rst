@@ -134,7 +134,12 @@ run                      stage reached       WNS        TNS       hold      over
 ``north-top-route-4``    routing, ECO        +0.468     0.000     +0.113    0         0      267,958
 ``north-pg-signoff-3``   sign-off (PASS)     +0.058     0.000     +0.059    0         0      499,450
 ``north-top-signoff-2``  sign-off (PASS)     +0.397     0.000     +0.066    0         0      267,960
-``north-checks-1``       own checks (PASS)   FLATSETUP  0.000     FLATHOLD  n/a       MARKS  n/a
+``north-checks-1``       own checks (FAIL)   +0.058     0.000     -0.005    n/a       0      n/a
+``north-top-route-5``    routing, ECO        +0.398     0.000     +0.109    0         0      269,897
+``north-top-signoff-3``  sign-off (PASS)     +0.360     0.000     +0.105    0         0      269,900
+``north-checks-2``       own checks (PASS)   +0.058     0.000     +0.053    n/a       0      n/a
+``release-gds-1``        GDS of 1.0 and 1.1  n/a        n/a       n/a       n/a       n/a    n/a
+``ci-8``                 CI (PASS)           n/a        n/a       n/a       n/a       n/a    n/a
 =======================  ==================  =========  ========  ========  ========  =====  =================
 
 The records are ``trial_synthesis_paths.rst``, ``pathgroup_place_sram_read.rst``,
@@ -146,7 +151,12 @@ The records are ``trial_synthesis_paths.rst``, ``pathgroup_place_sram_read.rst``
 ``mutants_seed2.rst`` and ``north_first_pass.rst``; the ``dual-`` runs are
 those of the dual-path derivative, in ``build/dual``, and the ``north-`` runs
 those of the north derivative, in ``build/north`` (area: the partition's
-cells, then the top's, both after repair; the trial's are synthesized). The
+cells, then the top's, both after repair; the trial's are synthesized). Run
+``release-gds-1`` built releases 1.0 and 1.1 to GDS from a clean clone of
+commit ``83bd67a``, and every GDS equals its hand-off's (record
+``north_first_pass.rst``). Run ``ci-8`` is ``HOME= bash .ci/run`` in a clean
+clone of commit ``bbaaf44``, the first with the north build's CI: PASS in
+1,191 s, beside the strict antenna check of the north top. The
 ``dual-top-rows-`` runs tried input regions of 55 to 49 rows against the
 first pass's partition, in separate work trees, and their area is the top's
 cells on global routes. Runs ``pg-signoff-10``, ``top-signoff-10`` and

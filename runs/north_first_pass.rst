@@ -1,5 +1,5 @@
 North derivative: trial synthesis and first full pass
-====================================================
+=====================================================
 
 The north derivative (``make PATHS=2 FLOORPLAN=north``, results in
 ``build/north``) passes every lane through the partitions without a register
@@ -15,12 +15,12 @@ Run ``north-trial`` synthesized both levels at the slow corner, the top
 against the partition's early abstract. The counts are those of the
 synthesis report, without blocks and macros.
 
-==========================  ==========  ==========  ==========  =============
-Level                       Release 1.1 North       Ceiling     Cell area
-==========================  ==========  ==========  ==========  =============
-``pathgroup``, each         31,103      31,210      34,000      401,873 um2
-``londrina``, own cells     14,378      16,413      28,000      220,903 um2
-==========================  ==========  ==========  ==========  =============
+==========================  ===========  ==========  ==========  =============
+Level                       Release 1.1  North       Ceiling     Cell area
+==========================  ===========  ==========  ==========  =============
+``pathgroup``, each         31,103       31,210      34,000      401,873 um2
+``londrina``, own cells     14,378       16,413      28,000      220,903 um2
+==========================  ===========  ==========  ==========  =============
 
 The partition drops 199 lane flops and gains the feedthrough buffers that
 synthesis puts on every port-to-port lane (1,254 buffers against 1,228). The
@@ -153,7 +153,7 @@ is registered again, as in release 1.1 (commit ``8c6543d``). The levels
 check failed because that change was made while the run was going.
 
 Second pass: position register, bottom row balance and outlines
---------------------------------------------------------------
+---------------------------------------------------------------
 
 Run ``north-pg-route-4`` (position registered) routed the partition at
 +0.215 ns after the ECO, but the routed floorplan check failed on
@@ -190,3 +190,93 @@ and +0.113 ns at the top. Run ``north-top-route-4`` measured the outline at
 1,244.16 x 5,012.28 um (4.03:1), the north region at 526.02 um, and the clock
 at 2.083 ns in the bottom row, 1.710 ns at the partitions' registers and
 2.106 ns in the north region (0.40 ns late).
+
+Sign-off and own checks
+-----------------------
+
+Run ``north-pg-signoff-3`` on the partition of run ``north-pg-route-5`` gave
+SIGNOFF PASS with 28 checks: setup +0.058 ns, hold +0.059 ns, 31,370 cells
+(29,899 without buffers and ties against the bound of 51,000), 1,368,600 um2,
+IR 0.05%. Run ``north-top-signoff-2`` on the top of run ``north-top-route-4``
+gave SIGNOFF PASS with 30 checks: setup +0.397 ns, hold +0.066 ns, IR 0.82%
+(VDD) and 0.94% (VSS) with the macro's 20 mA, port skew 0.159 ns, latency 19
+and 1000 samples per 1000 cycles.
+
+The project's own checks on those layouts (run ``north-checks-1``) passed but
+for flat timing, which read one hold miss in shift mode at the fast corner::
+
+    Startpoint: scan_en (input port clocked by clk)
+    Endpoint: u_link_rx.holdoff_count[0]$_DFFE_PN0P_
+       0.804   reference: u_pg1/g_path[0].u_interp.window_i[4][0]$_DFFE_PN0P_/CLK
+       0.924   capture clock, after the bottom row's 15 delay buffers
+      -0.005   slack (VIOLATED)
+
+Flat timing counts the port budgets from the partitions' registers, which are
+the many, and the top's sign-off from the north region's, so a bottom row
+balanced to the north region stood 0.12 ns after the flat reference. Run
+``north-top-route-5`` brings the bottom row halfway between the partitions and
+the north region (1.875 ns against 1.708 and 2.104 ns, 13 delay buffers):
+setup +0.398 ns and hold +0.109 ns after the ECO, 50.6% of the free area.
+Run ``north-top-signoff-3`` gave SIGNOFF PASS with 30 checks: setup
++0.360 ns, hold +0.105 ns, port skew 0.311 ns (limit 0.5 ns).
+
+Run ``north-checks-2`` ran every own check on the layouts of runs
+``north-pg-signoff-3`` and ``north-top-signoff-3``:
+
+==========================  ===========================================================
+Check                       Result
+==========================  ===========================================================
+Partition floorplan         PASS, 54.7% of the placeable area, pin sides by lane
+Top floorplan               PASS, 50.6% of the free area, bottom row 11.34 um, north
+                            region 526.02 um, macro in R0 at the north-west corner
+Four-state reset            PASS, 146 broadcast samples at ``u_pg0``, 77 macro words
+Scan shift                  PASS, four chains of 3,037, 3,038, 3,036 and 3,016 flops
+DAC macro                   PASS, straps with their cuts 260 and 274 mohm (share
+                            300 mohm), 9.81 and 11.33 mV at the pins, at most 7.22 mA
+                            per strap and 2.50 mA per cut
+Flat timing                 PASS, setup +0.058 ns, hold +0.053 ns; DAC pins +3.176 and
+                            +0.105 ns; partition clock pins 0.073 ns apart (slow)
+Strict antenna              PASS, 0 markers in the partition and in the top
+==========================  ===========================================================
+
+The one-hop lanes in flat timing, setup and hold slack in ns in mode
+``func``:
+
+==========================================  =============  =============
+Lane                                        Slow corner    Fast corner
+==========================================  =============  =============
+Broadcast, north region to ``u_pg0``        +1.671/+2.739  +5.006/+1.074
+Broadcast, north region to ``u_pg3``        +4.499/+0.983  +6.109/+0.340
+Result, ``u_pg0`` to ``u_result_register``  +1.012/+3.644  +4.690/+1.373
+Result, ``u_pg3`` to ``u_result_register``  +3.728/+1.670  +5.707/+0.660
+Link, pin register to link register         +2.127/+2.759  +5.168/+1.020
+Status, north region to bottom row          +2.113/+3.794  +5.113/+1.306
+==========================================  =============  =============
+
+The broadcast reaches ``u_pg0`` 1.67 ns inside the period and the results
+leave it 1.01 ns inside, so the strip's full length in one clock has margin.
+
+Releases unchanged
+------------------
+
+A clone of commit ``83bd67a`` with an empty build folder built release 1.0
+(``make gds-pathgroup views-pathgroup``, then ``make gds-londrina``, as
+``make signoff`` does) and release 1.1 (the same with ``PATHS=2``) to GDS
+(run ``release-gds-1``, 234 s and 397 s). Every GDS equals its hand-off's::
+
+    c9a7371d81484d559bd394b8de6692a3bed0814f06bad371e2794c4831f5eee2  build/pathgroup/final.gds
+    a1344d567d2b8c47295266065d53f713fc0e1810d83681a10de2165cf71ef1cd  build/londrina/final.gds
+    cf2fdb39b805b2259d0da60cba10c41ea4654156499b0733af154049fbb84d7f  build/dual/pathgroup/final.gds
+    86aad0d034477f889deb1799d9a14e20a2fed1e1a1356060ba26eccd494fdd95  build/dual/londrina/final.gds
+
+A first attempt built both levels in one make: the top's synthesis then ran
+before the partition's timing views existed, read no view of the partition,
+and its GDS differed (``f6ae04be...``). Later commits change only the north
+build's own scripts and documents.
+
+Not run
+-------
+
+The north derivative has no die-area goals in its limits yet, no release run
+and no ``make PATHS=2 FLOORPLAN=north signoff`` from a clean checkout; the
+runs above are the flow's stages and whole sign-off runs in the working tree.

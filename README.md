@@ -28,13 +28,15 @@ build.
 
 - **North derivative (two paths, one-hop lanes), in progress: first full
   pass done, RTL frozen at commit `8c6543d`.** Figures are from commit
-  `83bd67a` (runs `north-pg-signoff-3`, `north-top-signoff-2` and
-  `north-checks-1`, record `runs/north_first_pass.rst`). Both levels give
+  `23d5429` (runs `north-pg-signoff-3`, `north-top-signoff-3` and
+  `north-checks-2`, record `runs/north_first_pass.rst`). Both levels give
   SIGNOFF PASS (`pathgroup_north` 28 checks, `londrina_north` 30 checks), and
   the project's own checks pass on the routed layouts, the top's utilization
-  (50.3% of its free area) included. The derivative's die-area goals join
+  (50.6% of its free area) included. The derivative's die-area goals join
   its limits at this freeze and have not been run against yet; it has no
-  release, hand-off or clean-checkout `make signoff` run.
+  release, hand-off or clean-checkout `make signoff` run. Releases 1.0 and
+  1.1 rebuild from a clean clone of commit `83bd67a` to GDS equal byte for
+  byte to their hand-offs (run `release-gds-1`).
 - **Release 1.1 (two paths), not signed off in full.** Figures are from
   commit `515ae49`, built from a clean checkout by `make PATHS=2 signoff`
   (runs `dual-pg-signoff-7`, `dual-top-signoff-5` and `dual-checks-5`),
@@ -66,6 +68,14 @@ build.
   figures, the SRAMs' fast timing views are at -55 C, and the kit's
   extraction rules are nominal (max and min RC scaled by 1.12 and 0.88).
 - **Known weaknesses:**
+  - North derivative: the partition signs off at only +0.058 ns setup; its
+    route stage leaves -0.299 ns that the routed ECO repairs, and the
+    sign-off's extraction reads about 0.12 ns worse than the flow's. The
+    top's reset climbs 4.4 mm from the bottom row to the north region, so
+    placement reads -2.37 ns until the clock-tree stage routes the strip's
+    nets in the TopMetal1 corridor. The one-hop lanes leave 1.01 ns (results
+    from `u_pg0`) and 1.67 ns (broadcast to `u_pg0`) of the period (run
+    `north-checks-2`).
   - Release 1.1's latency is exactly at its bound (20 cycles), and its
     partitions place 35,894 cells each against the 34,000 planned; the
     sign-off's size check counts 30,221 logic cells, buffers and ties aside,
@@ -108,30 +118,30 @@ build.
 ## Targets
 
 The table gives each target of the requirements with the figure measured on
-the final layouts of each release and the runs that gave it. Records of the
-runs are in `runs/`.
+the final layouts of each release and of the north derivative's first pass,
+and the runs that gave it. Records of the runs are in `runs/`.
 
-| target | required | release 1.0 (one path) | release 1.1 (two paths) | runs (1.0; 1.1) |
-|---|---|---|---|---|
-| functional clock, slow corner with 5% OCV | 137.5 MHz (7.272 ns), setup 0.22 ns uncertainty | partition +0.492 ns, top +0.271 ns, flat +0.195 ns | partition +0.311 ns, top +0.252 ns, flat +0.252 ns | pg-signoff-7, top-signoff-7, checks-7; dual-pg-signoff-7, dual-top-signoff-5, dual-checks-5 |
-| hold, fast corner, 50 ps uncertainty | >= 0 | partition +0.054 ns, top +0.044 ns, flat +0.064 ns | partition +0.054 ns, top +0.056 ns, flat +0.093 ns | same |
-| scan shift | 25 MHz | flat setup +6.743 ns; four chains of 1,887 to 1,918 flops flushed | flat setup +6.502 ns; four chains of 3,153 and 3,154 flops flushed | checks-7; dual-checks-5 |
-| DAC data pins (setup 1.5, hold 0.4 ns) | met | setup +3.400 ns, hold +0.142 ns | setup +3.198 ns, hold +0.140 ns | checks-7; dual-checks-5 |
-| partition clock pins | within 0.1 ns (own target) | 0.028 ns apart (slow), 0.021 ns (fast) | 0.028 ns apart (slow), 0.021 ns (fast) | checks-7; dual-checks-5 |
-| input delay on the link | 3.3 ns | in the constraints, met | in the constraints, met | top-signoff-7; dual-top-signoff-5 |
-| latency, input to macro, less the delay | <= 20 cycles | 19 | 20 | benches in top-signoff-7; dual-top-signoff-5 |
-| throughput | 1 sample per cycle | 1000 per 1000 cycles | 1000 per 1000 cycles | same |
-| size | about 82,000 cells | 80,648 logic cells (4 x 16,854 + 13,232) | 134,690 logic cells (4 x 30,221 + 13,806), twice the paths | pg-signoff-7, top-signoff-7; dual-pg-signoff-7, dual-top-signoff-5 |
-| SRAM macros | 16 | 12 (open) | 16 | trial-paths; dual-pg-signoff-7 |
-| outline | about 4:1 | 984.00 x 3,844.26 um, 3.91:1 | 1,244.16 x 4,978.26 um, 4.00:1 | top-signoff-7; dual-top-signoff-5 |
-| die area goals | partition and strip at their utilization | 781,099 um2 (<= 785,000) and 3,782,752 um2 (<= 3,810,000) | 1,368,551 um2 (<= 1,383,000) and 6,193,752 um2 (<= 6,245,000) | pg-signoff-7, top-signoff-7; dual-pg-signoff-7, dual-top-signoff-5 |
-| utilization, partition | 54% of placeable area | 53.8% | 53.5% | checks-7; dual-checks-5 |
-| utilization, top | 50% of free area | 50.1% | 48.8% (open) | checks-7; dual-checks-5 |
-| channels between partitions | <= 40 um | 15 um, no cells | 15 um, no cells | checks-7; dual-checks-5 |
-| static IR drop per rail | 3% (1.5% per level) | partition 0.04%, top 0.95%; DAC pins 9.76 and 11.40 mV | partition 0.05%, top 0.97%; DAC pins 9.87 and 11.67 mV | signoffs and checks as above |
-| DAC supply straps at 20 mA | within the LEF's DC limits | at most 7.19 mA per strap, 2.49 mA per cut | at most 7.25 mA per strap (limit 150), 2.51 mA per cut (limit 10) | checks-7; dual-checks-5 |
-| DRC, LVS, antennas | clean | 0 at both levels; strict antenna check 0 markers | 0 at both levels; strict antenna check 0 markers | signoffs; antenna-strict-1, dual-checks-5 |
-| coverage, mutants | 90%, 26 of 30, 14 of 20 | lines 99.7%, branches 99.2% (top); bars passed | lines and branches 100%, mutants 100% at both levels | top-signoff-7; dual-top-signoff-5 |
+| target | required | release 1.0 (one path) | release 1.1 (two paths) | north (first pass) | runs (1.0; 1.1; north) |
+|---|---|---|---|---|---|
+| functional clock, slow corner with 5% OCV | 137.5 MHz (7.272 ns), setup 0.22 ns uncertainty | partition +0.492 ns, top +0.271 ns, flat +0.195 ns | partition +0.311 ns, top +0.252 ns, flat +0.252 ns | partition +0.058 ns, top +0.360 ns, flat +0.058 ns | pg-signoff-7, top-signoff-7, checks-7; dual-pg-signoff-7, dual-top-signoff-5, dual-checks-5; north-pg-signoff-3, north-top-signoff-3, north-checks-2 |
+| hold, fast corner, 50 ps uncertainty | >= 0 | partition +0.054 ns, top +0.044 ns, flat +0.064 ns | partition +0.054 ns, top +0.056 ns, flat +0.093 ns | partition +0.059 ns, top +0.105 ns, flat +0.053 ns | same; same |
+| scan shift | 25 MHz | flat setup +6.743 ns; four chains of 1,887 to 1,918 flops flushed | flat setup +6.502 ns; four chains of 3,153 and 3,154 flops flushed | flat setup +6.626 ns; four chains of 3,016 to 3,038 flops flushed | checks-7; dual-checks-5; north-checks-2 |
+| DAC data pins (setup 1.5, hold 0.4 ns) | met | setup +3.400 ns, hold +0.142 ns | setup +3.198 ns, hold +0.140 ns | setup +3.176 ns, hold +0.105 ns | checks-7; dual-checks-5; north-checks-2 |
+| partition clock pins | within 0.1 ns (own target) | 0.028 ns apart (slow), 0.021 ns (fast) | 0.028 ns apart (slow), 0.021 ns (fast) | 0.073 ns apart (slow), 0.053 ns (fast) | checks-7; dual-checks-5; north-checks-2 |
+| input delay on the link | 3.3 ns | in the constraints, met | in the constraints, met | in the constraints, met | top-signoff-7; dual-top-signoff-5; north-top-signoff-3 |
+| latency, input to macro, less the delay | <= 20 cycles | 19 | 20 | 19 | benches in top-signoff-7; dual-top-signoff-5; bench in north-top-signoff-3 |
+| throughput | 1 sample per cycle | 1000 per 1000 cycles | 1000 per 1000 cycles | 1000 per 1000 cycles | same; same |
+| size | about 82,000 cells | 80,648 logic cells (4 x 16,854 + 13,232) | 134,690 logic cells (4 x 30,221 + 13,806), twice the paths | 135,456 logic cells (4 x 29,899 + 15,860) | pg-signoff-7, top-signoff-7; dual-pg-signoff-7, dual-top-signoff-5; north-pg-signoff-3, north-top-signoff-3 |
+| SRAM macros | 16 | 12 (open) | 16 | 16 | trial-paths; dual-pg-signoff-7; north-pg-signoff-3 |
+| outline | about 4:1 | 984.00 x 3,844.26 um, 3.91:1 | 1,244.16 x 4,978.26 um, 4.00:1 | 1,244.16 x 5,012.28 um, 4.03:1 | top-signoff-7; dual-top-signoff-5; north-top-signoff-3 |
+| die area goals | partition and strip at their utilization | 781,099 um2 (<= 785,000) and 3,782,752 um2 (<= 3,810,000) | 1,368,551 um2 (<= 1,383,000) and 6,193,752 um2 (<= 6,245,000) | 1,368,600 um2 and 6,236,100 um2 (goals join at the freeze, not yet judged) | pg-signoff-7, top-signoff-7; dual-pg-signoff-7, dual-top-signoff-5; north-pg-signoff-3, north-top-signoff-3 |
+| utilization, partition | 54% of placeable area | 53.8% | 53.5% | 54.7% | checks-7; dual-checks-5; north-checks-2 |
+| utilization, top | 50% of free area | 50.1% | 48.8% (open) | 50.6% | checks-7; dual-checks-5; north-checks-2 |
+| channels between partitions | <= 40 um | 15 um, no cells | 15 um, no cells | 15 um, no cells | checks-7; dual-checks-5; north-checks-2 |
+| static IR drop per rail | 3% (1.5% per level) | partition 0.04%, top 0.95%; DAC pins 9.76 and 11.40 mV | partition 0.05%, top 0.97%; DAC pins 9.87 and 11.67 mV | partition 0.05%, top 0.94%; DAC pins 9.81 and 11.33 mV (strap share 6 mV, straps 5.20 and 5.49 mV) | signoffs and checks as above; same |
+| DAC supply straps at 20 mA | within the LEF's DC limits | at most 7.19 mA per strap, 2.49 mA per cut | at most 7.25 mA per strap (limit 150), 2.51 mA per cut (limit 10) | at most 7.22 mA per strap (limit 150), 2.50 mA per cut (limit 10) | checks-7; dual-checks-5; north-checks-2 |
+| DRC, LVS, antennas | clean | 0 at both levels; strict antenna check 0 markers | 0 at both levels; strict antenna check 0 markers | 0 at both levels; strict antenna check 0 markers (partition and top) | signoffs; antenna-strict-1, dual-checks-5; signoffs; north-checks-2 |
+| coverage, mutants | 90%, 26 of 30, 14 of 20 | lines 99.7%, branches 99.2% (top); bars passed | lines and branches 100%, mutants 100% at both levels | lines and branches 100%, mutants 100% at both levels | top-signoff-7; dual-top-signoff-5; north-top-signoff-3 |
 
 ## North derivative
 
@@ -153,11 +163,15 @@ leaves unchanged. The record of its first pass is `runs/north_first_pass.rst`.
 | north-trial | trial synthesis of both levels | partition 31,210 cells (ceiling 34,000), top 16,413 (ceiling 28,000) |
 | north-pg-signoff-3 | sign-off of the partition, `--record` | SIGNOFF PASS, 28 checks: setup +0.058 ns, hold +0.059 ns |
 | north-top-signoff-2 | sign-off of the top, `--record` | SIGNOFF PASS, 30 checks: setup +0.397 ns, hold +0.066 ns |
-| north-checks-1 | own checks on those layouts | CHECKS_RESULT |
+| north-checks-1 | own checks on those layouts | all PASS but flat timing: the scan enable missed hold into the bottom row by 5 ps in shift mode at the fast corner |
+| north-top-signoff-3 | sign-off of the top with the bottom row balanced halfway, `--record` | SIGNOFF PASS, 30 checks: setup +0.360 ns, hold +0.105 ns, port skew 0.311 ns |
+| north-checks-2 | own checks on the layouts of north-pg-signoff-3 and north-top-signoff-3 | all PASS: floorplan checks of both levels, four-state reset, scan shift through four chains, DAC macro keep-out, EM and IR, flat timing with the one-hop lanes by name, strict antenna check |
+| release-gds-1 | releases 1.0 and 1.1 to GDS from a clean clone of commit `83bd67a` | all four GDS equal to their hand-offs by SHA-256 |
+| ci-8 | `HOME= bash .ci/run` in a clean clone of commit `bbaaf44` | PASS, 1,191 s beside the strict antenna check |
 
 - **Closed in the first pass:** timing at both levels in both modes at both
   corners with the feedthrough budgets, and flat with the one-hop lanes by
-  name; the partition at 54.7% and the top at 50.3% of their areas, the
+  name; the partition at 54.7% and the top at 50.6% of their areas, the
   top's target that release 1.1 misses; the strip at 1,244.16 x 5,012.28 um
   (4.03:1); latency 19 cycles and 1000 samples per 1000 cycles; IR, the
   macro's straps at the split share, DRC, LVS and antennas; coverage and the
@@ -167,9 +181,9 @@ leaves unchanged. The record of its first pass is `runs/north_first_pass.rst`.
   `make PATHS=2 FLOORPLAN=north signoff` from a clean checkout yet; its
   feedthrough arcs are timed against about 0.13 ns less than their budget,
   since the derates apply to the budgets' reference clock; the north region is
-  clocked about 0.40 ns after the partitions, within the 0.5 ns of its
-  budgets, and the bottom row is brought to it by a chain of 15 delay
-  buffers ahead of its tree.
+  clocked about 0.3 ns after the partitions' registers (flat timing), within
+  the 0.5 ns of its budgets, and the bottom row is brought halfway to it by a
+  chain of 13 delay buffers ahead of its tree.
 
 ## Release 1.1
 
