@@ -280,7 +280,7 @@ N1    The partition budgets of the Channel      serious   The north build has it
       feedthrough arcs. A minimum of 0 at the             into the north region counts the north    lanes reported by name, and
       mean clock under-budgets hold into the              tree's lateness. Pin sides follow the     the floorplan check's pin
       north region, whose tree is late, and               lane directions (section 14.2).           sides (run
-      the pin sides of the Interface                                                                ``north-checks-1``)
+      the pin sides of the Interface                                                                ``north-checks-2``)
       Specification, section 2, put ``bc_in``
       on the wrong edge.
 N2    The decoder and the resampler moved to    moderate  The status source register in the north   bench cases ``packets``,
@@ -289,13 +289,13 @@ N2    The decoder and the resampler moved to    moderate  The status source regi
       synchronizer. A packet with ``rx_sop``              resampler's error pulses and launches     build, each checking the
       inside its payload was flagged in the               the lane, and the bottom row's status     cycle in which ``st_error``
       north region while ``st_error`` stayed              output register drives the pins (Channel  rises (run
-      0.                                                  Specification, section 14.3).             ``north-top-signoff-2``)
+      0.                                                  Specification, section 14.3).             ``north-top-signoff-3``)
 N3    The macro's straps were sized for 18 mV   moderate  The share is split, about 6 mV for the    sign-off's IR check at
       at 20 mA, the top's whole 1.5 %, while              straps and their cuts (0.3 ohm per rail,  ``londrina_north`` and the
       their landing moves among the north                 a strap alone at least L/14 um wide) and  project's EM and IR check at
       region's logic, about twelve times the              12 mV for the grid beneath. The top's IR  the macro's supply pins
-      current beside release 1.1's DAC row.               is run with the north region's activity   (runs ``north-top-signoff-2``
-      6 mV at the landing and a strap of the              before its TopMetal2 pitch is fixed       and ``north-checks-1``)
+      current beside release 1.1's DAC row.               is run with the north region's activity   (runs ``north-top-signoff-3``
+      6 mV at the landing and a strap of the              before its TopMetal2 pitch is fixed       and ``north-checks-2``)
       full share give 24 mV.                              (section 14.7).
 N4    The partition was planned nine rows       minor     From the area equation of section 9.2 at  partition floorplan check at
       shorter, but it keeps its ``bc_in`` (81             54 % (section 14.5). The repeaters and    54 % at ``pathgroup_north``:

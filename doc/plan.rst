@@ -1525,6 +1525,17 @@ takes it in the 1.50 ns to the top edge of ``u_pg3``, and a lane captured
 there takes it in its hold budget. Setup and hold at the macro's data pins
 are met as in section 8.1.
 
+The top's port budgets count from the mean arrival of the top's own
+registers, nearly all of which are in the north region, and flat timing
+counts them from the partitions' registers, which are the many. The bottom
+row's pin registers must stand within the port skew limit of both, so its
+tree is brought halfway between the partitions and the north region by delay
+buffers ahead of its root. The first pass measured, in flat timing at the
+slow corner with the sign-off's extraction, the partitions' registers at
+1.972 to 2.065 ns, the bottom row's at 1.943 ns and the north region's at
+2.281 ns, and the partition clock pins within 0.073 ns (run
+``north-checks-2``).
+
 The grid is that of section 10, with the north region's own Metal1 and
 TopMetal1 grid under the TopMetal2 stripes. The macro's straps now land among
 the north region's logic, whose TopMetal2 grid carries about twelve times the
