@@ -140,6 +140,9 @@ run                      stage reached       WNS        TNS       hold      over
 ``north-checks-2``       own checks (PASS)   +0.058     0.000     +0.053    n/a       0      n/a
 ``release-gds-1``        GDS of 1.0 and 1.1  n/a        n/a       n/a       n/a       n/a    n/a
 ``ci-8``                 CI (PASS)           n/a        n/a       n/a       n/a       n/a    n/a
+``north-pg-signoff-4``   sign-off (PASS)     +0.058     0.000     +0.059    0         0      499,450
+``north-top-signoff-4``  sign-off (PASS)     +0.360     0.000     +0.105    0         0      269,900
+``north-checks-3``       own checks (PASS)   +0.058     0.000     +0.053    n/a       0      n/a
 =======================  ==================  =========  ========  ========  ========  =====  =================
 
 The records are ``trial_synthesis_paths.rst``, ``pathgroup_place_sram_read.rst``,
@@ -156,7 +159,10 @@ cells, then the top's, both after repair; the trial's are synthesized). Run
 commit ``83bd67a``, and every GDS equals its hand-off's (record
 ``north_first_pass.rst``). Run ``ci-8`` is ``HOME= bash .ci/run`` in a clean
 clone of commit ``bbaaf44``, the first with the north build's CI: PASS in
-1,191 s, beside the strict antenna check of the north top. The
+1,191 s, beside the strict antenna check of the north top. Runs
+``north-pg-signoff-4``, ``north-top-signoff-4`` and ``north-checks-3`` are
+``make PATHS=2 FLOORPLAN=north signoff`` of commit ``7fcb4e3`` from a clean
+clone. The
 ``dual-top-rows-`` runs tried input regions of 55 to 49 rows against the
 first pass's partition, in separate work trees, and their area is the top's
 cells on global routes. Runs ``pg-signoff-10``, ``top-signoff-10`` and

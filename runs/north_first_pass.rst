@@ -274,9 +274,25 @@ before the partition's timing views existed, read no view of the partition,
 and its GDS differed (``f6ae04be...``). Later commits change only the north
 build's own scripts and documents.
 
+Clean checkout
+--------------
+
+A clone of commit ``7fcb4e3`` with an empty build folder ran
+``make PATHS=2 FLOORPLAN=north signoff`` once (runs ``north-pg-signoff-4``,
+``north-top-signoff-4`` and ``north-checks-3``, 5,904 s). Both levels
+gave SIGNOFF PASS with the record check (19 and 20 figures within 2% of
+``signoff.csv``), both GDS are equal byte for byte to those of runs
+``north-pg-signoff-3`` and ``north-top-signoff-3``, and every own check
+passed with the same figures as run ``north-checks-2``::
+
+    SIGNOFF PASS pathgroup_north: 28 passed; not applicable: lock, frozen, rebuilt, levels, goals, faults
+    SIGNOFF PASS londrina_north: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+The lock check reads not applicable in a clone outside the project's working
+tree; ``signoff lock`` passes in it.
+
 Not run
 -------
 
-The north derivative has no die-area goals in its limits yet, no release run
-and no ``make PATHS=2 FLOORPLAN=north signoff`` from a clean checkout; the
-runs above are the flow's stages and whole sign-off runs in the working tree.
+The north derivative has no die-area goals in its limits yet, and no release
+run or hand-off.

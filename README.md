@@ -33,8 +33,12 @@ build.
   SIGNOFF PASS (`pathgroup_north` 28 checks, `londrina_north` 30 checks), and
   the project's own checks pass on the routed layouts, the top's utilization
   (50.6% of its free area) included. The derivative's die-area goals join
-  its limits at this freeze and have not been run against yet; it has no
-  release, hand-off or clean-checkout `make signoff` run. Releases 1.0 and
+  its limits at this freeze and have not been run against yet, and it has
+  no release run or hand-off. A clean clone of commit `7fcb4e3` repeated the
+  pass with `make PATHS=2 FLOORPLAN=north signoff`: SIGNOFF PASS at both
+  levels with the record check, every own check passing and both GDS equal
+  to those above (runs `north-pg-signoff-4`, `north-top-signoff-4`,
+  `north-checks-3`). Releases 1.0 and
   1.1 rebuild from a clean clone of commit `83bd67a` to GDS equal byte for
   byte to their hand-offs (run `release-gds-1`).
 - **Release 1.1 (two paths), not signed off in full.** Figures are from
@@ -168,6 +172,7 @@ leaves unchanged. The record of its first pass is `runs/north_first_pass.rst`.
 | north-checks-2 | own checks on the layouts of north-pg-signoff-3 and north-top-signoff-3 | all PASS: floorplan checks of both levels, four-state reset, scan shift through four chains, DAC macro keep-out, EM and IR, flat timing with the one-hop lanes by name, strict antenna check |
 | release-gds-1 | releases 1.0 and 1.1 to GDS from a clean clone of commit `83bd67a` | all four GDS equal to their hand-offs by SHA-256 |
 | ci-8 | `HOME= bash .ci/run` in a clean clone of commit `bbaaf44` | PASS, 1,191 s beside the strict antenna check |
+| north-pg-signoff-4, north-top-signoff-4, north-checks-3 | `make PATHS=2 FLOORPLAN=north signoff` in a clean clone of commit `7fcb4e3` | SIGNOFF PASS at both levels with the record check, all own checks PASS, both GDS equal to the working tree's, 5,904 s |
 
 - **Closed in the first pass:** timing at both levels in both modes at both
   corners with the feedthrough budgets, and flat with the one-hop lanes by
@@ -177,8 +182,7 @@ leaves unchanged. The record of its first pass is `runs/north_first_pass.rst`.
   macro's straps at the split share, DRC, LVS and antennas; coverage and the
   mutant bars.
 - **Open:** the derivative's die-area goals join its limits at this freeze
-  and have not been run against; it has no release run, hand-off or run of
-  `make PATHS=2 FLOORPLAN=north signoff` from a clean checkout yet; its
+  and have not been run against; it has no release run or hand-off yet; its
   feedthrough arcs are timed against about 0.13 ns less than their budget,
   since the derates apply to the budgets' reference clock; the north region is
   clocked about 0.3 ns after the partitions' registers (flat timing), within
