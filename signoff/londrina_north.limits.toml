@@ -53,3 +53,9 @@ min    = 1000                        # one complex sample per cycle
 [[goal]]
 figure = "bench_latency_excess_cycles"   # FIGURE latency_excess_cycles: worst latency less programmed delay
 max    = 20
+
+[[goal]]
+figure = "die_area_um2"              # strip at 50% of the top's free area with the top beside
+max    = 6305000                     # the macro: four partitions at their 1,383,000 um2 outline,
+                                     # twice the top's 269,897 um2 of routed cells, the macro with
+                                     # its halo and five 15 um channels, at 1,244.16 um wide

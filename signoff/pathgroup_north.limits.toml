@@ -28,3 +28,10 @@ ir_drop_pct = 1.5                    # half of the 3% per rail; the top takes th
 top_layer        = "Metal5"
 top_supply_layer = "TopMetal1"
 
+
+# ---- goals ------------------------------------------------------------------
+[[goal]]
+figure = "die_area_um2"              # outline at 54% of the placeable area with feedthrough
+max    = 1383000                     # lanes: 491,400 um2 of routed cells (54.7% of 898,380 um2
+                                     # of rows at 289 rows) need 910,000 um2 of rows, 292 rows
+                                     # in a 1,244.16 x 1,111.32 um die (1,382,660 um2)
