@@ -7,16 +7,37 @@ SHELL        := /bin/bash
 .SHELLFLAGS  := -o pipefail -c
 
 # ---- build setting -------------------------------------------------------------
-# PATHS selects the paths per partition. The default build is release 1.0 at
-# one path; PATHS=2 builds the dual-path derivative into a folder of its own,
-# with its own sign-off levels and floorplan settings. Its partition repairs
-# setup with a margin for the sign-off's extraction, and both of its levels
-# get a timing repair on the routed database. PATHS=2 FLOORPLAN=north builds
-# the north derivative, whose partitions pass every lane through without a
-# register and whose top sits beside the DAC macro; it takes its own partition
-# and top modules, since a hardened block is instantiated without parameters.
-PATHS        ?= 1
+# RELEASE selects the build. The default, release 1.2, is the north
+# derivative: two paths per partition, partitions that pass every lane through
+# without a register, and the top beside the DAC macro. It takes its own
+# partition and top modules, since a hardened block is instantiated without
+# parameters. Release 1.0 is the channel at one path per partition, and
+# release 1.1 the dual-path strip; each builds into a folder of its own, with
+# its own sign-off levels and floorplan settings. Both dual-path builds repair
+# setup in the partition with a margin for the sign-off's extraction and run a
+# timing repair on the routed database of both levels.
+#
+#   make                  release 1.2   build/north   pathgroup_north, londrina_north
+#   make RELEASE=1.1      release 1.1   build/dual    pathgroup_dual,  londrina_dual
+#   make RELEASE=1.0      release 1.0   build         pathgroup,       londrina
+RELEASE      ?= 1.2
+PATHS_1.0    := 1
+PATHS_1.1    := 2
+PATHS_1.2    := 2
+FLOORPLAN_1.0 := strip
+FLOORPLAN_1.1 := strip
+FLOORPLAN_1.2 := north
+ifeq ($(PATHS_$(RELEASE)),)
+$(error RELEASE=$(RELEASE): the releases are 1.0, 1.1 and 1.2)
+endif
+
+# PATHS and FLOORPLAN on the command line keep the meaning that they had
+# before release 1.2: PATHS alone builds a strip.
+ifeq ($(origin PATHS),command line)
 FLOORPLAN    ?= strip
+endif
+PATHS        ?= $(PATHS_$(RELEASE))
+FLOORPLAN    ?= $(FLOORPLAN_$(RELEASE))
 PG_MODULE    := rtl/pathgroup/pathgroup.sv
 TOP_MODULES  :=
 TOP_REPLACED :=
@@ -225,12 +246,12 @@ signoff-function:
 
 # The top is placed against the partition's early abstract from its grid
 # stage, since CI takes the partition no further than placement.
-ci: test-model signoff-function
-	$(MAKE) PATHS=2 test-model signoff-function
-	$(MAKE) PATHS=2 FLOORPLAN=north ci-north
+ci: ci-north
+	$(MAKE) RELEASE=1.1 test-model signoff-function
+	$(MAKE) RELEASE=1.0 test-model signoff-function
 
 ci-north: test-model signoff-function ci-pathgroup
-	$(MAKE) PATHS=2 FLOORPLAN=north check-floorplan-londrina early-londrina PG_LEF=$(PG)/pathgroup_early.lef
+	$(MAKE) RELEASE=1.2 check-floorplan-londrina early-londrina PG_LEF=$(PG)/pathgroup_early.lef
 
 .PHONY: test-model signoff-function ci ci-north
 
