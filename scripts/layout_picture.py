@@ -12,6 +12,11 @@ view = pya.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
+# The DAC macro is an empty cell in the merged GDS, and the viewer labels an
+# empty cell with its name in parentheses. Hide those labels, or the macro's
+# name is drawn half outside the picture.
+view.set_config("ghost-cells-visible", "false")
+
 view.load_layout(gds_file, True)
 view.max_hier()
 view.zoom_fit()
