@@ -256,8 +256,8 @@ ci-north: test-model signoff-function ci-pathgroup
 .PHONY: test-model signoff-function ci ci-north
 
 # ---- README picture ------------------------------------------------------------
-# doc/layout.png (and doc/layout_dual.png of the derivative) is generated
-# from the top's merged GDS and committed.
+# doc/layout.png, doc/layout_dual.png and doc/layout_north.png (releases 1.0,
+# 1.1 and 1.2) are drawn from the top's merged GDS and committed.
 doc/layout$(LEVEL_SUFFIX).png: $(BUILD)/londrina/final.gds scripts/layout_picture.py
 	klayout -zz -r scripts/layout_picture.py -rd gds=$< -rd png=$@ -rd width=200
 
@@ -280,7 +280,7 @@ signoff: signoff-pathgroup
 # constraints of both levels, as chip integration takes them, with a manifest.
 # The parasitics are the sign-off's own extraction, which is not rerun here, so
 # the runs that made them are named:
-#   make handoff HANDOFF_RUNS="pathgroup=pg-signoff-5 londrina=top-signoff-5"
+#   make handoff HANDOFF_RUNS="pathgroup=north-pg-signoff-4 londrina=north-top-signoff-4"
 HANDOFF         := $(BUILD)/handoff
 HANDOFF_SOURCES := $(BUILD)/handoff_sources.txt
 HANDOFF_LEVELS  := pathgroup londrina
@@ -305,7 +305,11 @@ handoff_copy = cp $(strip $(1)) $(HANDOFF)/$(strip $(2)) && printf '%s %s\n' \
 # The flow's constraints count port budgets from the helper's mean clock
 # arrival. The hand-off writes that register clock pin in, one file for each
 # mode and corner, because the register nearest the mean differs by corner.
+# The north partition has constraints of its own, with the feedthrough
+# budgets, and the manifest lists them as the partition's budgets.
 HANDOFF_MODES               := func shift
+HANDOFF_SDC_pathgroup         = $(PG_SDC:%_func.sdc=%)
+HANDOFF_SDC_londrina          = $(TOP_SDC:%_func.sdc=%)
 HANDOFF_LEFS_pathgroup        = $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS)
 HANDOFF_LEFS_londrina         = $(TECH_LEF) $(CELL_LEF) $(DAC_LEF) $(PG)/pathgroup.lef
 HANDOFF_LIBS_slow_1p08V_125C  = $(CELL_LIB_SLOW) $(MACRO_LIBS_SLOW)
@@ -313,7 +317,7 @@ HANDOFF_LIBS_typ_1p20V_25C    = $(CELL_LIB_TYP) $(MACRO_LIBS_TYP)
 HANDOFF_LIBS_fast_1p32V_m40C  = $(CELL_LIB_FAST) $(MACRO_LIBS_FAST)
 handoff_libs = $(HANDOFF_LIBS_$(2)) $(if $(filter londrina,$(1)),views/dacser/dacser_$(2).lib \
                $(PG)/pathgroup_$(firstword $(subst _, ,$(2))).lib)
-handoff_sdc  = python3 scripts/handoff_sdc.py constraints/$(1)_$(2).sdc --top $(1) --netlist $(BUILD)/$(1)/final.v \
+handoff_sdc  = python3 scripts/handoff_sdc.py $(HANDOFF_SDC_$(1))_$(2).sdc --top $(1) --netlist $(BUILD)/$(1)/final.v \
                --run $(patsubst $(1)=%,%,$(filter $(1)=%,$(HANDOFF_RUNS))) --out $(BUILD)/$(1)/handoff_sdc \
                $(foreach lef,$(HANDOFF_LEFS_$(1)),--lef $(lef)) $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) \
                $(BUILD)/signoff/$(1)/parasitics/$(corner).spef "$(strip $(call handoff_libs,$(1),$(corner)))")
@@ -345,9 +349,10 @@ handoff: gds-londrina gds-pathgroup views-pathgroup
 # constraints by mode and corner, with the partition's port budgets
 	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(level),$(mode)) &&)) true
 	$(foreach level,$(HANDOFF_LEVELS),$(call handoff_copy, $(foreach mode,$(HANDOFF_MODES),\
-	    $(HANDOFF_CORNERS:%=$(BUILD)/$(level)/handoff_sdc/$(level)_$(mode)_%.sdc)), sdc/) &&) true
+	    $(HANDOFF_CORNERS:%=$(BUILD)/$(level)/handoff_sdc/$(notdir $(HANDOFF_SDC_$(level)))_$(mode)_%.sdc)), sdc/) &&) true
 
 	python3 scripts/handoff_manifest.py $(HANDOFF) --sources $(HANDOFF_SOURCES) --runs "$(HANDOFF_RUNS)" \
-	    --levels $(HANDOFF_LEVELS) --signoff $(BUILD)/signoff
+	    --levels $(HANDOFF_LEVELS) --signoff $(BUILD)/signoff$(if $(filter feedthrough,$(PG_LANES)), --budgets \
+	    'sdc/$(notdir $(HANDOFF_SDC_pathgroup))_*.sdc')
 
 .PHONY: signoff handoff
