@@ -27,6 +27,11 @@ West and east            ``VDD`` and ``VSS`` only
 The DAC serializer macro ``u_dac`` abuts the top edge at x = 15.36 to
 415.36 um and y = 3,544.26 to 3,844.26 um.
 
+Sections 1 to 7 describe release 1.0, the channel at one path per partition.
+Release 1.1, the dual-path derivative, differs as given in section 8, and
+release 1.2, the north derivative and the default build, as given in
+section 9.
+
 
 2. Pins
 =======
@@ -506,3 +511,320 @@ Top utilization         48.8 % of the free area (239,374 of 490,785 um^2)
                         of 49 rows is the densest that routed and met timing
                         (Channel Specification, section 13.4).
 ======================  ======================================================
+
+
+9. North derivative (release 1.2)
+=================================
+
+Release 1.2 is the north derivative and the default build. It is the channel
+at two paths per partition, with every lane passed through the partitions
+without a register and the top's logic split between a bottom row and a
+north region beside the DAC macro (Channel Specification, section 14). Its
+sign-off levels are ``pathgroup_north`` and ``londrina_north``. The top keeps
+the module name, ports, port edges and constraint files of release 1.1, and
+the macro keeps its views. The partition has the ports of the Interface
+Specification, section 12.1, and constraints of its own. The figures of this
+section come from the clean build of runs ``north-pg-signoff-4``,
+``north-top-signoff-4`` and ``north-checks-3``, whose GDS equal those of
+runs ``north-pg-signoff-3`` and ``north-top-signoff-3`` byte for byte.
+
+9.1 Builds
+----------
+
+Each release is built into a folder of its own with the sign-off levels of
+the next table. A make target takes the release in the same way, for
+example ``make RELEASE=1.1 handoff``.
+
+===================  ======================  ================  ==========================================
+Release              Command                 Results           Sign-off levels
+===================  ======================  ================  ==========================================
+1.2, north           ``make``                ``build/north``   ``pathgroup_north``, ``londrina_north``
+1.1, dual path       ``make RELEASE=1.1``    ``build/dual``    ``pathgroup_dual``, ``londrina_dual``
+1.0, one path        ``make RELEASE=1.0``    ``build``         ``pathgroup``, ``londrina``
+===================  ======================  ================  ==========================================
+
+The commands of the earlier notes still hold. ``make PATHS=2`` builds
+release 1.1, and ``make PATHS=2 FLOORPLAN=north`` builds release 1.2.
+
+9.2 Outline and pins
+--------------------
+
+The block is 1,244.16 x 5,012.28 um (4.03:1). Its parts are stacked from the
+bottom edge as given in the next table, with 15 um channels between the
+bottom row and ``u_pg0``, between the partitions and between ``u_pg3`` and
+the north region.
+
+========================  ==================================================
+Part                      y (um)
+========================  ==================================================
+Bottom row                0 to 11.34 (three rows)
+``u_pg0`` to ``u_pg3``    From 26.34, 1,141.32, 2,256.30 and 3,371.28, each
+                          1,099.98 um tall and placed in N at x = 0
+North region              4,486.26 to 5,012.28, with ``u_dac`` in N at
+                          x = 15.36 to 415.36 and y = 4,712.28 to 5,012.28
+========================  ==================================================
+
+The edges are used as in section 1, and every signal pin has the layer,
+width and depth of section 2. The pins whose place differs from section 2
+are given in the next table, as pin centres in the routed layout of run
+``north-top-signoff-4``. The scan, scan control and status pins and the
+serial outputs keep their x.
+
+================  ===============================  =====  ======  =========  =====================
+Group             Pins, west to east               Dir    Edge    Layer      x (um)
+================  ===============================  =====  ======  =========  =====================
+Clock, reset      ``clk``, ``rst_n``               in     bottom  Metal2     544.32, 546.72
+Input link        ``rx_valid``, ``rx_sop``         in     bottom  Metal2     779.52, 781.92
+                  ``rx_cfg[7]`` to ``[0]``         in     bottom  Metal2     784.32 to 801.12
+                  ``rx_i[11]`` to ``[0]``          in     bottom  Metal2     803.52 to 829.92
+                  ``rx_q[11]`` to ``[0]``          in     bottom  Metal2     832.32 to 858.72
+Analog supply     ``AVDD``, ``AVSS``               inout  top     TopMetal2  35.36 to 395.36
+================  ===============================  =====  ======  =========  =====================
+
+``AVDD`` covers y = 4,992.28 to 5,002.28 um and ``AVSS`` y = 4,974.28 to
+4,984.28 um, each over the macro's own pin. The partition's signal pins
+stand on its short edges on a 0.96 um pitch, Metal2 and Metal4 in turn, as
+listed in the next table from its abstract in run ``north-pg-signoff-4``.
+Each lane takes the same x range on both edges, so the four placements stack
+with straight hops. Its supply pins are its TopMetal1 stripes.
+
+=====================  ====================================  ====================================
+x (um)                 Bottom edge                           Top edge
+=====================  ====================================  ====================================
+831.36 to 834.24       ``clk``, ``rst_n``, scan controls     none
+870.24 to 876.96       ``scan_in[0:3]``, ``scan_out[4:7]``   ``scan_out[0:3]``, ``scan_in[4:7]``
+877.92 to 954.72       ``bc_out_*`` (81)                     ``bc_in_*`` (81)
+955.68 to 987.36       ``link_in_*`` (34)                    ``link_out_*`` (34)
+988.32 to 1,236.96     ``rs_in_*`` (195)                     ``rs_out_*`` (260)
+1,237.92 to 1,240.80   ``pg_id_in``, ``sd_out_*``            ``pg_id_out``, ``sd_in_*``
+=====================  ====================================  ====================================
+
+9.3 Clock
+---------
+
+``clk`` enters at the bottom edge. The bottom row's tree and the spine driver
+stand in the bottom row, the spine climbs the gap of the partitions'
+TopMetal1 grid, and the north region's local tree starts at its end, where
+one buffer drives the macro's ``CLK`` (Channel Specification, section 14.7).
+The bottom row's tree is brought halfway between the partitions and the north
+region by 13 delay buffers ahead of its root. The insertion from the ``clk``
+pin is given in the next table, as the latest rise at each point from the
+flat timing of run ``north-checks-3``, and for the top's own registers as the
+mean of run ``north-top-signoff-4``. The figures are the same in both modes.
+
+=====================================  ================================  ================================
+Point                                  Slow corner                       Fast corner
+=====================================  ================================  ================================
+Clock pins of ``u_pg0`` to ``u_pg3``   0.547, 0.607, 0.615, 0.620 ns     0.224, 0.268, 0.274, 0.277 ns
+Partition registers, mean of each      1.972 to 2.065 ns                 0.816 to 0.885 ns
+Bottom row registers, mean             1.943 ns                          0.837 ns
+North region registers, mean           2.281 ns                          0.940 ns
+Macro ``CLK`` pin                      1.404 ns                          0.591 ns
+Top's registers, mean                  2.154 ns                          0.902 ns
+=====================================  ================================  ================================
+
+The partition clock pins lie within 0.073 ns (slow) and 0.053 ns (fast) of
+each other, against the 0.1 ns of the Channel Specification, section 14.7.
+The north region's registers take the clock 0.22 to 0.31 ns after the
+partitions' registers at the slow corner, within the 0.5 ns that the
+partition budgets allow for. Nearly all of the top's registers stand in the
+north region, so the top's port budgets of section 4.2 now count from a
+clock 2.154 ns after the ``clk`` pin at the slow corner, against 1.422 ns in
+release 1.0. The pin registers in the bottom row stand 0.311 ns before that
+mean, within the port skew limit of 0.5 ns (run ``north-top-signoff-4``).
+
+9.4 Lanes and partition budgets
+-------------------------------
+
+Every lane crosses each partition as a buffered feedthrough and is one clock
+hop from the register that launches it to the register that captures it. The
+input link climbs from the pin register in the bottom row to the link
+register in the north region, the broadcast and the status descend from the
+north region, and the results climb to the input register of ``path_sum``
+(Channel Specification, section 14.2). One set of partition constraints
+holds at all four placements. A lane input that feeds a register takes its
+latest arrival for setup and its earliest for hold, and each feedthrough arc
+is held under 1.00 ns by the output budget that its input budget leaves. The
+budgets are derived in the Channel Specification, section 14.6, and are given
+in the next table in ns from the mean clock arrival at the partition's
+registers. Both modes take the same lane budgets.
+
+============================  =======  =======  =======  =======  ========================================
+Ports                         In max   In min   Out max  Out min  Lane
+============================  =======  =======  =======  =======  ========================================
+``bc_in_*``, ``sd_in_*``      4.80     0.00                       Broadcast and status, from the north
+                                                                  region
+``bc_out_*``, ``sd_out_*``                      1.25     0.00     Broadcast and status, to the partition
+                                                                  below or the bottom row
+``pg_id_in``                  4.80     0.00                       Position, a constant
+``pg_id_out``                                   1.25     0.00     Position, registered
+``link_in_*``                 4.30     0.10                       Input link, from the pin register
+``link_out_*``                                  1.75     -0.10    Input link, to the link register
+``rs_in_*``                   5.55     0.50                       Results of the partitions below
+``rs_out_*``, slot 0                            3.80     -0.50    Own results, to ``path_sum``
+``rs_out_*``, slots 1 to 3                      0.50     -0.50    Passed results, to ``path_sum``
+``rst_n``, ``scan_in``        4.5      0                          Registered inside
+``scan_out``                                    4.5      0        Registered inside
+``scan_en``, ``test_mode``    12.0     0                          ``shift`` only, held at 0 in ``func``
+============================  =======  =======  =======  =======  ========================================
+
+Slot 0 of ``rs_out`` is ``rs_out_valid[0]`` and bits 31:0 of ``rs_out_i``
+and ``rs_out_q``. The budgets stand in the partition's constraints of both
+modes and in its sign-off configuration (``[[timing.port]]``), which holds
+all of ``rs_out_*`` to the bounds of slots 1 to 3. In the hand-off they are
+the files ``pathgroup_north_MODE_CORNER.sdc``, with the reference register
+written in as in section 7.1, and the manifest lists these files as the
+partition's budgets.
+
+Run ``north-checks-3`` timed every lane flat from the sign-off's extraction
+of both levels. The slacks of the longest and the shortest hop of each lane
+are given in the next table, in ns in ``func``. In ``shift`` every hold slack
+is the same and every setup slack is 32.728 ns larger.
+
+==========================================  ==========  ==========  ==========  ==========
+Lane                                        Setup,      Setup,      Hold,       Hold,
+                                            slow        fast        slow        fast
+==========================================  ==========  ==========  ==========  ==========
+Broadcast, north region to ``u_pg0``        +1.671      +5.006      +2.739      +1.074
+Broadcast, north region to ``u_pg3``        +4.499      +6.109      +0.983      +0.340
+Result, ``u_pg0`` to ``u_result_register``  +1.012      +4.690      +3.644      +1.373
+Result, ``u_pg3`` to ``u_result_register``  +3.728      +5.707      +1.670      +0.660
+Link, pin register to link register         +2.127      +5.168      +2.759      +1.020
+Status, north region to bottom row          +2.113      +5.113      +3.794      +1.306
+==========================================  ==========  ==========  ==========  ==========
+
+The longest hops, the broadcast into ``u_pg0`` and the results out of it,
+run the length of the strip in one clock with 1.67 ns and 1.01 ns to spare at
+the slow corner. At the macro's data pins flat timing gives +3.176 ns of
+setup (slow) and +0.105 ns of hold (fast).
+
+9.5 Supplies and DAC macro
+--------------------------
+
+The top's TopMetal2 stripes are those of section 3.1, 4.8 um wide on a 30 um
+pitch per net, with the lowest pair from y = 3.98 to 15.58 um. ``VDD`` has
+166 stripes and ``VSS`` 165, which end in 322 and 320 supply pins on the long
+edges. The Metal1 rails of the bottom row and of the north region also end on
+both long edges as pins. Every pin on the west edge lies below the macro's
+halo (y = 4,697.28 um).
+
+The block draws no TopMetal2 over the macro or its halo. In the north region
+above y = 4,697.28 um its TopMetal2 stripes begin at x = 457.00 um (``VSS``)
+and 467.00 um (``VDD``), so TopMetal2 west of x = 457.00 um and above
+y = 4,697.28 um is left to the chip, apart from the ``AVDD`` and ``AVSS``
+pins. As in section 3.2, the chip must bring both analog supplies in on
+TopMetal2, and the macro's ``VDD`` and ``VSS`` are strapped inside the block.
+
+The keep-out is that of section 5.1. The DAC check of run ``north-checks-3``
+found no cell in the macro or its halo and no shape of the block on Metal1 to
+Metal4 or TopMetal2 over it, and 39 shapes reaching the macro's pins through
+the openings of its abstract. The straps run south from the macro's pins onto
+the TopMetal2 pair in the 15 um band under the halo (``VSS`` from
+y = 4,683.98 um and ``VDD`` from 4,690.78 um). The check measured them as in
+the next table, with the currents of the top's sign-off analysis at the
+macro's 20 mA.
+
+====================  ===============  ========  ============  ==================  ===========
+Straps, pin x (um)    Pin to stripe    Width     TopVia2 cuts  Current, worst cut  R, 20 mA
+====================  ===============  ========  ============  ==================  ===========
+VDD, 70.36            19.1 um          10.00 um  10            7.22 mA, 2.50 mA    260 mohm,
+                                                                                   5.20 mV
+VDD, 270.36           19.1 um          10.00 um  10            4.99 mA, 1.66 mA    260 mohm,
+                                                                                   5.20 mV
+VSS, 160.36           25.9 um          10.00 um  10            6.33 mA, 2.17 mA    274 mohm,
+                                                                                   5.49 mV
+VSS, 360.36           25.9 um          10.00 um  10            5.74 mA, 1.88 mA    274 mohm,
+                                                                                   5.49 mV
+====================  ===============  ========  ============  ==================  ===========
+
+The limits are 150 mA on a 10 um strap and 10 mA per TopVia2 cut. Each strap
+with its cuts stays within the 6 mV (0.3 ohm) that the Channel
+Specification, section 14.7, gives the straps of the top's 18 mV. The
+landing stripes carry 14.85 mA (``VDD``) and 10.93 mA (``VSS``) against
+76.8 mA, and the grid beneath the landing drops 7.65 mV and 8.67 mV against
+its 12 mV. The worst static drops per level are given in the next table.
+
+=====  =========================  =========================  =================
+Rail   Partition                  Top, at the macro's pins   Left for the chip
+       (``north-pg-signoff-4``)   (``north-top-signoff-4``)
+=====  =========================  =========================  =================
+VDD    0.51 mV (0.04 %)           9.81 mV (0.82 %)           25.68 mV
+VSS    0.55 mV (0.05 %)           11.33 mV (0.94 %)          24.12 mV
+=====  =========================  =========================  =================
+
+Each channel draws 190.7 mW in the workload run at the typical corner (run
+``north-top-signoff-4``), an estimate because the macro's share is its
+specified 20 mA.
+
+9.6 Views and hand-off
+----------------------
+
+``make handoff HANDOFF_RUNS="pathgroup=RUN londrina=RUN"`` writes the
+hand-off of release 1.2 into ``build/north/handoff``. Each run is the sign-off
+of its level whose extraction in ``build/north/signoff`` the hand-off copies,
+here runs ``north-pg-signoff-4`` and ``north-top-signoff-4``. The views and
+what each rests on are given in the next table.
+
+==========================  ==================================================
+View                        Contents and source
+==========================  ==================================================
+GDS                         Both levels, streamed from the routed layouts.
+                            The SRAMs' layouts come from the kit, and the
+                            macro stays an empty cell for the chip to fill.
+LEF                         The partition's abstract, written from its routed
+                            database, and the macro's abstract of section 5.2.
+Liberty                     The partition at the slow, typical and fast
+                            corners, each written in a session of its own
+                            from the routed database with the flow's
+                            extraction and the kit's SRAM models, and the
+                            macro's three views of section 5.2.
+Model                       The macro's behavioral model and its package.
+Netlist                     The routed netlists of both levels, with and
+                            without supply pins.
+SPEF                        The sign-off's extraction of both levels at the
+                            three corners.
+SDC                         Both levels by mode and corner, as in section
+                            7.1. The partition's files carry the budgets of
+                            section 9.4.
+==========================  ==================================================
+
+Every file keeps the name that it has in the hand-off of release 1.0, except
+the partition's constraints, which are named after their source
+(``pathgroup_north_func_slow_1p08V_125C.sdc`` and so on). ``MANIFEST.txt``
+names the checkout, each level's run and verdict, and the partition's budget
+files. The estimates of section 6 hold for this release unchanged.
+
+9.7 Open items
+--------------
+
+The items that remain open or unchecked are given in the next table.
+
+=========================  ======================================================
+Item                       Figure and reason
+=========================  ======================================================
+Partition setup            +0.058 ns at the slow corner (run
+                           ``north-pg-signoff-4``). The route stage leaves
+                           -0.299 ns that the routed ECO repairs, and the
+                           sign-off's extraction reads about 0.12 ns worse than
+                           the flow's (Runs, North derivative: trial synthesis
+                           and first full pass).
+Feedthrough arcs           Timed against about 0.13 ns less than their 1.00 ns,
+                           because the derates apply to the budgets' reference
+                           clock (Channel Specification, section 14.6).
+North region clock         0.22 to 0.31 ns after the partitions' registers
+                           (run ``north-checks-3``), within the 0.5 ns of the
+                           budgets. The bottom row follows it halfway through
+                           13 delay buffers.
+Die-area goals             They joined the limits after runs
+                           ``north-pg-signoff-4`` and ``north-top-signoff-4``,
+                           whose 1,368,551 um^2 and 6,236,078 um^2 lie under
+                           the goals of 1,383,000 um^2 and 6,305,000 um^2. No
+                           sign-off has judged them yet.
+Release run                The sign-off's release run has not been made for
+                           either level.
+Spine coupling             Not extracted, as in release 1.0 (Implementation
+                           Report, section 8).
+Density, extra rules       Density was not checked at either level, and the
+                           kit's extra DRC rules were left out at the top, as
+                           the sign-off allows above 10,000 cells.
+=========================  ======================================================
