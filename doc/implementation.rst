@@ -32,6 +32,10 @@ placed channel is 17 % over the requirements' total, and ``PATHS = 1`` is the
 smallest setting that they accept. The requirements' memory list of 16 SRAMs
 assumes two paths per partition.
 
+Sections 1 to 8 report release 1.0. Release 1.1, the dual-path derivative,
+is reported in section 9, and release 1.2, the north derivative and the
+default build, in section 10.
+
 
 2. Floorplan
 ============
@@ -272,8 +276,7 @@ Sign-off                       PASS, 29 checks             PASS, 30 checks
                                (``dual-pg-signoff-6``)     (``dual-top-signoff-4``)
 Setup, slow corner             +0.311 ns                   +0.252 ns
 Hold, fast corner              +0.054 ns                   +0.056 ns
-Cells: synthesized, logic,     31,099, 30,221, 35,894      14,373, 13,806, 16,740
-placed
+Synthesized, logic, placed     31,099, 30,221, 35,894      14,373, 13,806, 16,740
 Cell area after routing        489,095 um^2 (53.5 %)       239,374 um^2 (48.8 %)
 Die                            1,244.16 x 1,099.98 um      1,244.16 x 4,978.26 um
 Static IR drop                 0.05 %                      0.97 %; DAC pins 9.87 mV
@@ -379,3 +382,204 @@ pass them. The partition's 1,368,551 um^2 is within its goal of
 within its goal of 6,245,000 um^2 (run ``dual-top-signoff-4``). The top meets
 its goal with the input region of 49 rows, while its utilization stays open
 for the reason that the Channel Specification, section 13.4, derives.
+
+
+10. North derivative (release 1.2)
+==================================
+
+Release 1.2 is the north derivative and the default build. ``make`` builds
+it into ``build/north`` with the partition's scripts of release 1.1 and the
+top's own floorplan, grid, placement and clock-tree scripts for the bottom
+row and the north region (Channel Specification, section 14). The build
+passes every lane through the partition without a register, sets the pin
+sides by lane direction, an allowance of 1.12 and a placed target of 50.2 %
+for the partition, a setup margin of 0.20 ns for the partition's repairs and
+a bottom row of three rows at the top, and keeps the routed ECO stage of both
+levels. The first full pass is recorded in Runs, North derivative: trial
+synthesis and first full pass. A clone of commit ``7fcb4e3`` with an empty
+build folder ran ``make PATHS=2 FLOORPLAN=north signoff`` once in 5,904 s
+(runs ``north-pg-signoff-4``, ``north-top-signoff-4`` and
+``north-checks-3``). Both GDS equal those of runs ``north-pg-signoff-3`` and
+``north-top-signoff-3`` byte for byte, and every figure of this section is
+that of both builds. The figures of the levels are given in the next table.
+
+=============================  ==========================  ==========================
+Figure                         ``pathgroup_north``         ``londrina_north``
+=============================  ==========================  ==========================
+Sign-off                       PASS, 28 checks             PASS, 30 checks
+                               (``north-pg-signoff-4``)    (``north-top-signoff-4``)
+Setup, slow corner             +0.058 ns                   +0.360 ns
+Hold, fast corner              +0.059 ns                   +0.105 ns
+Synthesized, logic, placed     31,370, 29,899, 37,233      16,449, 15,860, 19,064
+Registers                      2,621                       1,648
+Cell area after routing        499,454 um^2 (54.7 %)       269,897 um^2 (50.6 %)
+Die                            1,244.16 x 1,099.98 um      1,244.16 x 5,012.28 um
+Static IR drop                 0.05 %                      0.94 %; DAC pins 9.81 mV
+                                                           and 11.33 mV
+DRC, LVS                       clean                       clean
+=============================  ==========================  ==========================
+
+The channel places 16 SRAMs and 167,996 cells (4 x 37,233 + 19,064), of which
+135,456 are logic cells, and 12,132 registers. Against release 1.1 each
+partition places 1,339 more cells, the repeaters and hold cells of its
+feedthrough lanes less the 199 lane flops that it drops, and the top 2,324
+more, among them its link and result registers (294 flops). Each partition's
+synthesized count stays under its ceiling of 34,000 and its placed count is
+over it, as in release 1.1.
+
+10.1 Floorplan
+--------------
+
+The routed derivative is shown below, with the macro at the top left.
+
+.. image:: layout_north.png
+   :width: 120px
+   :alt: Routed north derivative, bottom row, four partitions, north region with the macro at the top left
+
+The partition keeps release 1.1's width and its 289 rows, since the
+feedthrough repeaters and hold cells grew its cells by 1.121 from synthesis
+with scan to routing, and the allowance of 1.12 in the area equation of the
+Channel Specification, section 9.2, holds it at release 1.1's height. The
+north region's height of 526.02 um follows from the top's 50 % with the
+top's measured growth of 1.205 (Channel Specification, section 14.5). The
+positions of the parts and the pins of both levels are given in the
+Integration Notes, section 9.2. The routed partition's cells fill 54.7 % of
+its rows and the top's own cells 50.6 % of its free area (run
+``north-checks-3``), within the checks' bands of 53.0 to 55.0 % and 49.0 to
+51.0 %. The top therefore meets the target that release 1.1 misses, because
+the free area beside the macro now holds the decoder, the resampler and the
+path sum.
+
+10.2 Lanes and clock
+--------------------
+
+Every lane crosses the partition in its east column, with repeaters on the
+way. The only registers on the partition's lanes are its ``bc_in`` register,
+its slot-0 result register, its error register and its position registers.
+The port budgets that the lanes need and their flat timing are given in the
+Integration Notes, section 9.4. The broadcast reaches ``u_pg0`` 1.67 ns inside the
+period and the results leave it 1.01 ns inside, at the slow corner (run
+``north-checks-3``).
+
+The clock keeps the spine of section 4. The north region's registers take the
+clock 0.22 to 0.31 ns after the partitions' registers, and the bottom row's
+tree is brought halfway between the two by 13 delay buffers ahead of its
+root, so that its pin registers stand within the port skew limit of both the
+top's sign-off, which counts from the north region, and flat timing, which
+counts from the partitions (Runs, North derivative: trial synthesis and first
+full pass). The macro's ``CLK`` pin leads the north region's registers by
+0.877 ns (slow) and 0.349 ns (fast), and flat timing gives +3.176 ns of setup
+and +0.105 ns of hold at its data pins (run ``north-checks-3``). The tree has
+2,627 clock pins in each partition and 1,660 in the top, with a worst clock
+slew at the typical corner of 61.8 ps and 63.0 ps against 150 ps, and the
+top's port registers stand within 0.311 ns of its mean against 0.5 ns (runs
+``north-pg-signoff-4`` and ``north-top-signoff-4``).
+
+10.3 Power grid and macro straps
+--------------------------------
+
+The north region has its own Metal1 rails and TopMetal1 stripes under the
+top's TopMetal2 stripes. The macro's straps land among the north region's
+logic, so the top's 18 mV is split into 6 mV for the straps with their cuts
+and 12 mV for the grid beneath the landing (Channel Specification, section
+14.7). The four straps of section 3 fit that share unchanged, at 5.20 mV and
+5.49 mV for one strap alone at 20 mA, and the grid beneath adds 7.65 mV and
+8.67 mV (run ``north-checks-3``). The straps' currents and the drops of both
+levels are given in the Integration Notes, section 9.5.
+
+10.4 Timing
+-----------
+
+The worst slacks of each level and of flat timing are given in the next
+table, in ns.
+
+=====================  =====  =======  =======  =======  =======  ========================
+Level                  Mode   Setup,   Setup,   Hold,    Hold,    Run
+                              slow     fast     slow     fast
+=====================  =====  =======  =======  =======  =======  ========================
+``pathgroup_north``    func   +0.058   +0.686   +0.362   +0.099   ``north-pg-signoff-4``
+``pathgroup_north``    shift  +21.623  +25.286  +0.205   +0.059   ``north-pg-signoff-4``
+``londrina_north``     func   +0.360   +2.643   +0.355   +0.105   ``north-top-signoff-4``
+``londrina_north``     shift  +6.626   +7.030   +0.355   +0.105   ``north-top-signoff-4``
+Flat                   func   +0.058   +2.681   +0.255   +0.053   ``north-checks-3``
+Flat                   shift  +6.626   +7.030   +0.255   +0.053   ``north-checks-3``
+=====================  =====  =======  =======  =======  =======  ========================
+
+The partition's setup at the slow corner is the derivative's worst slack,
+both alone and flat. Its route stage leaves -0.299 ns that the routed ECO
+repairs, and the sign-off's extraction reads about 0.12 ns worse than the
+flow's (runs ``north-pg-route-5`` and ``north-pg-signoff-3``).
+
+10.5 Checks and verification
+----------------------------
+
+Both levels pass DRC, LVS and the antenna check with no error and no waiver,
+and the project's own checks pass on the routed layouts. The figures are
+given in the next table.
+
+==============  ===================================  ===================================
+Check           ``pathgroup_north``                  ``londrina_north``
+                (``north-pg-signoff-4``)             (``north-top-signoff-4``)
+==============  ===================================  ===================================
+DRC             0 markers, 862 rules                 0 markers, 590 rules
+LVS             80,797 instances, 37,443 nets,       44,474 instances, 20,667 nets,
+                715 ports                            60 ports
+Antenna         0 nets                               0 nets
+Strict antenna  0 markers (``north-checks-3``)       0 markers (``north-checks-3``),
+                                                     partitions merged
+Routing         0 violations, 0 of 37,441 nets       0 violations, 0 of 20,663 nets
+                open                                 open
+Coverage        lines and branches 100 %             lines and branches 100 %
+Mutants         30 of 30 and 20 of 20                30 of 30 and 20 of 20
+==============  ===================================  ===================================
+
+The testbench's eleven runs pass on the RTL and on the netlists, with a
+latency of 19 cycles beyond the programmed delay and 1000 samples per 1000
+cycles. The scan shift simulation flushed four chains of 3,037, 3,038, 3,036
+and 3,016 flops, and the four-state simulation found no control output
+unknown after reset (run ``north-checks-3``). As in section 6, LVS and DRC
+take the SRAMs and the macro as black boxes, and the top takes the partition
+as one, checked at its own level.
+
+10.6 Open items
+---------------
+
+The items that stay open or unchecked are listed in the next table with their
+reason.
+
+=============================  ==========================================================
+Item                           Reason
+=============================  ==========================================================
+Partition setup margin         +0.058 ns at the slow corner (run
+                               ``north-pg-signoff-4``), see section 10.4.
+Lane margins                   The results leave ``u_pg0`` 1.01 ns and the broadcast
+                               reaches it 1.67 ns inside the period (run
+                               ``north-checks-3``). Each feedthrough arc is timed
+                               against about 0.13 ns less than its 1.00 ns, because
+                               the derates apply to the budgets' reference clock.
+Reset across the strip         The top's reset climbs 4.4 mm from the bottom row to
+                               the north region, so placement reads -2.37 ns until
+                               the clock-tree stage routes the strip's nets in the
+                               TopMetal1 corridor (run ``north-top-route-1``).
+Die-area goals                 They joined the limits after the runs of this section
+                               and no sign-off has judged them yet (Integration
+                               Notes, section 9.7).
+Release run                    Not made for either level.
+Equivalence with the RTL       489 of 9,227 compare points of the partition and 270 of
+                               6,294 of the top rest on 20,000 random cycles, not on a
+                               proof (runs ``north-pg-signoff-4``,
+                               ``north-top-signoff-4``).
+Second draw of mutants         Recorded for release 1.1 only, whose top caught 25 of
+                               30 against 85 %. Four of its five survivors lie in the
+                               resampler and the interpolator, which this build
+                               shares, and two of those are proved equivalent (Runs,
+                               Second draw of mutants at two paths).
+Trajectory memory port         At two paths the meetings of both paths on the port
+                               depend on the RTL's slot timing, which the testbench
+                               sees only through the outputs.
+As in section 8                The testbench cannot randomize the memories at each
+                               reset, the spine's coupling to the partitions is not
+                               extracted, the DAC views, the SRAMs' fast views and the
+                               extraction rules are estimates, and glitch power is
+                               left out.
+=============================  ==========================================================
