@@ -65,8 +65,9 @@ PG_SDC       ?= constraints/pathgroup_north_func.sdc
 PG_WIDTH     := 1244.16
 PG_PAIR      := coefficient trajectory
 PG_LANES     := feedthrough
-PG_ALLOWANCE := 1.12
-PG_PLACED    := --placed-target 0.502
+PG_ALLOWANCE := 1.135
+PG_PLACED    := --placed-target 0.497
+PG_RC        := signoff
 PG_ECO       := 1
 PG_MARGIN    := 0.20
 TOP_ROWS     := 3
@@ -119,7 +120,7 @@ PG_RTL        ?= $(patsubst rtl/common/londrina_pkg.sv,$(PACKAGE),$(sort $(wildc
 PG_SDC        ?= constraints/pathgroup_func.sdc
 PG_ENV        := DESIGN=pathgroup RESULTS_DIR=$(PG) SDC_FILE=$(PG_SDC) PARTITION_WIDTH=$(PG_WIDTH) \
                  LOWER_PAIR="$(PG_PAIR)" SETUP_MARGIN=$(PG_MARGIN) PARTITION_LANES=$(PG_LANES) \
-                 PARTITION_ALLOWANCE=$(PG_ALLOWANCE)
+                 PARTITION_ALLOWANCE=$(PG_ALLOWANCE) $(if $(PG_RC),RC_CORNERS=$(PG_RC))
 FLOW_SETTINGS := flow/common/settings.tcl
 STAGE_COMMON  := $(FLOW_SETTINGS) tools/tools.mk $(PG_SDC)
 
@@ -147,7 +148,7 @@ $(PG)/synth.v: $(PG)/synth.md5
 	$(call run_stage,synth,RTL_SOURCES="$(PG_RTL)" $(SYNTH_RUN))
 
 $(PG)/1_floorplan.md5: $(PG)/synth.v FORCE
-	$(call stamp,$< $(STAGE_COMMON) flow/pathgroup/floorplan.tcl,$(MACRO_LEFS) width $(PG_WIDTH) pair $(PG_PAIR)$(if $(filter feedthrough,$(PG_LANES)), lanes $(PG_LANES) allowance $(PG_ALLOWANCE)))
+	$(call stamp,$< $(STAGE_COMMON) flow/pathgroup/floorplan.tcl,$(MACRO_LEFS) width $(PG_WIDTH) pair $(PG_PAIR)$(if $(filter feedthrough,$(PG_LANES)), lanes $(PG_LANES) allowance $(PG_ALLOWANCE))$(if $(PG_RC), rc $(PG_RC)))
 
 $(PG)/1_floorplan.odb: $(PG)/1_floorplan.md5
 	$(call run_stage,1_floorplan,$(LAYOUT_RUN) flow/pathgroup/floorplan.tcl)

@@ -104,6 +104,77 @@ proc read_constraints {} {
         error "constraints: $unmatched commands match nothing in $::env(SDC_FILE)"
     }
     source $::env(PLATFORM_DIR)/setRC.tcl
+    if {[corner_rc]} {
+        set_corner_rc
+    }
+}
+
+# ---- wire values of the corners ------------------------------------------------
+# The sign-off times the slow corner with 12% more wire capacitance than the
+# extraction rules give (maximum RC) and the fast corner with 12% less. Its
+# cuts keep the technology LEF's resistance, where the platform's wire values
+# give Via1 to Via4 2 ohm and TopVia1 0.4 ohm, a tenth of the LEF's, and write
+# them into the database. Builds that set RC_CORNERS=signoff give the flow's
+# extractions, and the repairs on them, the same values; the others keep the
+# platform's, unchanged. Estimates keep the layout tool's own model: scaled
+# layer values in its place read global routes 0.5 ns worse and drove the
+# repairs past the partition's utilization.
+set rc_scales [dict create slow 1.12 fast 0.88 typ 1.0 default 1.12]
+
+proc corner_rc {} {
+    expr {[info exists ::env(RC_CORNERS)] && $::env(RC_CORNERS) eq "signoff"}
+}
+
+proc set_corner_rc {} {
+    set channel [open $::env(TECH_LEF)]
+    set lef [split [read $channel] "\n"]
+    close $channel
+    set layer ""
+    set type ""
+    foreach line $lef {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> layer]} {
+            set type ""
+        } elseif {[regexp {^\s*TYPE\s+(\S+)\s*;} $line -> type]} {
+        } elseif {$type eq "CUT" && [regexp {^\s*RESISTANCE\s+(\S+)\s*;} $line -> ohms]} {
+            set cut [[ord::get_db_tech] findLayer $layer]
+            if {abs([$cut getResistance] - $ohms) > 1e-6} {
+                set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+            }
+            if {abs([$cut getResistance] - $ohms) > 1e-6} {
+                error "cut resistance of $layer is [$cut getResistance] ohm, not the LEF's $ohms"
+            }
+        }
+    }
+}
+
+# Reads an extraction into each corner of the session, at the corner's scale
+# where RC_CORNERS=signoff is set.
+proc read_corner_spef {spef {scale_name ""}} {
+    foreach corner [sta::corners] {
+        set name [$corner name]
+        if {![corner_rc]} {
+            read_spef -corner $name $spef
+            continue
+        }
+        set scale [dict get $::rc_scales [expr {$scale_name eq "" ? $name : $scale_name}]]
+        set scaled [file rootname $spef]_$name.spef
+        set input  [open $spef]
+        set output [open $scaled w]
+        set unit_seen 0
+        while {[gets $input line] >= 0} {
+            if {!$unit_seen && [regexp {^\*C_UNIT\s+(\S+)\s+(\S+)} $line -> value unit]} {
+                set line "*C_UNIT [expr {$value * $scale}] $unit"
+                set unit_seen 1
+            }
+            puts $output $line
+        }
+        close $input
+        close $output
+        if {!$unit_seen} {
+            error "$spef has no C_UNIT line"
+        }
+        read_spef -corner $name $scaled
+    }
 }
 
 # ---- checkpoints -------------------------------------------------------------

@@ -9,9 +9,7 @@ load_corners 7_route
 read_clocked_constraints
 set block [ord::get_db_block]
 
-foreach corner {slow fast} {
-    read_spef -corner $corner $results/7_route.spef
-}
+read_corner_spef $results/7_route.spef
 report_stage eco_before
 
 # ---- repair ------------------------------------------------------------------
@@ -72,7 +70,5 @@ write_verilog -include_pwr_gnd $results/final_power.v
 # ---- extracted timing --------------------------------------------------------
 extract_parasitics -ext_model_file $rc_rules
 write_spef $results/8_eco.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $results/8_eco.spef
-}
+read_corner_spef $results/8_eco.spef
 report_stage eco

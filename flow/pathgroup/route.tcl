@@ -90,7 +90,5 @@ write_verilog -include_pwr_gnd $results/final_power.v
 # ---- extracted timing --------------------------------------------------------
 extract_parasitics -ext_model_file $rc_rules
 write_spef $results/7_route.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $results/7_route.spef
-}
+read_corner_spef $results/7_route.spef
 report_stage route

@@ -31,7 +31,11 @@ if {$view eq "abstract"} {
 
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     write_spef $results/views_$view.spef
-    read_spef $results/views_$view.spef
+    if {[corner_rc]} {
+        read_corner_spef $results/views_$view.spef $view
+    } else {
+        read_spef $results/views_$view.spef
+    }
 
     write_timing_model -library_name ${design}_$view -cell_name $design $results/${design}_$view.lib
 }
