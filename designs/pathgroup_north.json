@@ -57,10 +57,10 @@
       "+test=workload,ratio_half +cases=tests/cases/north",
       "+test=ratio_half_full +cases=tests/cases/north",
       "+test=path_enable +cases=tests/cases/north",
-      "+test=full_scale +cases=tests/cases/north",
+      "+test=full_scale,tap_limits +cases=tests/cases/north",
       "+test=fading_max +cases=tests/cases/north",
       "+test=reset_mid +verilator+rand+reset+2 +verilator+seed+5 +cases=tests/cases/north",
-      "+test=packets +cases=tests/cases/north",
+      "+test=packets,coef_error_0,coef_error_1,coef_error_2 +cases=tests/cases/north",
       "+test=ready +cases=tests/cases/north",
       "+test=changes,point_rounding +cases=tests/cases/north",
       "+test=restarts,underrun,input_lost +cases=tests/cases/north",

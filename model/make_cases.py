@@ -37,14 +37,16 @@ MARKER_RULE = ("marker CYCLE DELAY: the marker word enters the pins in CYCLE and
                "(|DATA_I| + |DATA_Q|) in cycles CYCLE + DELAY to CYCLE + DELAY + 47, and that word is unique;",
                "every macro word from CYCLE up to the first word of the response is zero")
 
-def case(*settings):
+def case(*settings, builds=None):
     """Registers a case for the builds with these paths per partition.
 
     A case written for two paths per partition alone carries the prefix
-    dual_, so every build names its runs alike.
+    dual_, so every build names its runs alike. With builds given, only
+    those builds write the case, so the cases of the other builds stay as
+    they are.
     """
     def register(function):
-        if T.PATHS in settings:
+        if T.PATHS in settings and (builds is None or T.BUILD in builds):
             CASES[function.__name__.removeprefix("dual_")] = function
         return function
     return register
@@ -1157,6 +1159,81 @@ def dual_point_rounding(root):
                 "so every point depends on the low bits of the accumulator; path 5 takes odd",
                 "delay, gain and step values while disabled, and both paths take odd values while they run"]
     return finish("point_rounding", builder, result, [("ratio", "0x40000000")], comments, root=root)
+
+
+# ---- north build ----------------------------------------------------------
+
+def coef_error(root, partition):
+    builder = Builder(seed=60 + partition)
+    builder.reset(RESET_CYCLES)
+    builder.source = noise(601 + partition)
+    running = partition * T.PATHS + partition % T.PATHS
+    idle = partition * T.PATHS + 1 - partition % T.PATHS
+    dual_setup(builder, {running: (5 + partition, 0x5000, 0x0400)}, 610)
+    settle(builder, enable(builder, running))
+    builder.run(60)
+
+    # the write through the idle path is dropped and is the case's only error
+    builder.send(P.coef(idle, 17, 0x2000))
+    builder.drain()
+    builder.run(200)
+    result = simulate(builder.words)
+    comments = [f"path {running} runs alone; a coefficient write to partition {partition} through its idle",
+                f"path {idle} is dropped, and it is the only error, so st_error rises from partition {partition}'s",
+                "status register alone"]
+    return finish(f"coef_error_{partition}", builder, result, [("ratio", "0x40000000")], comments,
+                  error=1, root=root)
+
+
+
+@case(2, builds=("north",))
+def tap_limits(root):
+    builder = Builder(seed=64)
+    builder.reset(RESET_CYCLES)
+
+    # small samples keep the 14-bit sum clear of its limit, so every tap shows
+    builder.source = noise(641, amplitude=100)
+
+    # Each trajectory steps from full scale to the opposite full scale between
+    # T[3] and T[4], and the sign of I and Q at the start differs between
+    # paths, so at unit gain and above every path's tap meets both limits.
+    for partition in range(T.PARTITIONS):
+        load_coefficients(builder, partition, range(32), lane=partition % T.PATHS)
+    for path in range(PATH_TOTAL):
+        start_i = 32767 if path % 2 == 0 else -32768
+        start_q = -32768 if path % 4 < 2 else 32767
+        samples = [(start_i, start_q)] * 4 + [(-1 - start_i, -1 - start_q)] * 8
+        load_trajectory(builder, path, samples)
+        configure(builder, path, delay=3 * path, gain=0xFFFF, step=0x4000)
+    builder.drain()
+    settle(builder, enable_together(builder, list(range(PATH_TOTAL))))
+    builder.run(600)
+    result = simulate(builder.words)
+    for partition in result.epochs[-1].partitions:
+        for path in partition.paths:
+            taps = [tap for run in path.runs for tap in run.taps]
+            for part in (0, 1):
+                if {-32767, 32767} - {tap[part] for tap in taps}:
+                    raise AssertionError(f"tap_limits: path {path.index} misses a limit on {'IQ'[part]}")
+    comments = ["all 8 paths at gain 0xFFFF and step 0x4000 on trajectories that step from full scale",
+                "to the opposite full scale, so the I and Q taps of every path meet both of their limits;",
+                "small samples keep the sum below its limit"]
+    return finish("tap_limits", builder, result, [("ratio", "0x40000000")], comments, root=root)
+
+# Partition 3's error comes first in the case underrun.
+@case(2, builds=("north",))
+def coef_error_0(root):
+    return coef_error(root, 0)
+
+
+@case(2, builds=("north",))
+def coef_error_1(root):
+    return coef_error(root, 1)
+
+
+@case(2, builds=("north",))
+def coef_error_2(root):
+    return coef_error(root, 2)
 
 
 def main():
