@@ -1220,8 +1220,9 @@ free area beside the macro, which held few cells in release 1.1 (the
 dual-path derivative of section 13), becomes the north region that holds
 most of the top's cells. The derivative is built at two paths per partition
 with the function, arithmetic, 16 SRAMs, clock, modes and top ports of
-release 1.1. ``make PATHS=2 FLOORPLAN=north`` builds it into ``build/north``
-with the sign-off levels of the next table.
+release 1.1. It is release 1.2, the channel's default build: ``make`` builds
+it into ``build/north`` with the sign-off levels of the next table, and
+``make RELEASE=1.1`` and ``make RELEASE=1.0`` build the earlier releases.
 
 ==============================  ==============================================
 Level                           Contents
@@ -1409,20 +1410,36 @@ synthesis with scan to routing (run ``north-pg-route-4``, which routed at
 55.2 %), and the top's growth is 1.205, not release 1.1's 1.22, which had
 left the north region two rows tall at 49.0 %.
 
-==============================  ==========================  ==========================
-Figure                          Estimate                    First pass
-==============================  ==========================  ==========================
-Partition, synthesized cells    about 32,000                31,374
-Partition outline               about 1,090 um tall         1,244.16 x 1,099.98 um,
-                                                            289 rows
-Partition utilization           54 %                        54.7 % routed
-Top, synthesized cells          about 14,700                16,454 (1,648 flops)
-Top cells after repair, C       about 259,000 um^2          267,958 um^2
-North region                    about 516 um                526.02 um
-Strip                           about 4,962 um, 3.99:1      1,244.16 x 5,012.28 um,
-                                                            4.03:1
-Top utilization                 50 %                        50.3 % routed
-==============================  ==========================  ==========================
+Release 1.2 gives both levels their die-area goals, derived from the first
+pass's routed figures. The partition's goal is 1,383,000 um^2: its
+491,400 um^2 of routed cells (54.7 % of the 898,380 um^2 of rows at 289
+rows) need 910,000 um^2 of rows at 54 %, which is 292 rows in a die of
+1,244.16 x 1,111.32 um (1,382,660 um^2). The strip's goal is 6,305,000 um^2:
+four partitions at that outline, twice the top's 269,897 um^2 of routed
+cells, the macro with its halo (135,450 um^2) and five 15 um channels, at
+1,244.16 um wide. Release 1.2 builds the partition at the goal's 292 rows,
+with an allowance of 1.135 in the equation of section 9.2. Its flow reads
+each corner's extraction at the sign-off's scale of capacitance, and the
+routed cells then grew by 1.129 from synthesis with scan (run
+``north-pg-route-7``, record ``runs/north_partition_margin.rst``).
+
+==============================  ======================  ======================  ======================
+Figure                          Estimate                First pass              Release 1.2
+==============================  ======================  ======================  ======================
+Partition, synthesized cells    about 32,000            31,374                  31,370
+Partition outline               about 1,090 um tall     1,244.16 x 1,099.98     1,244.16 x 1,111.32
+                                                        um, 289 rows            um, 292 rows
+Partition utilization           54 %                    54.7 % routed           53.7 % routed
+Top, synthesized cells          about 14,700            16,454 (1,648 flops)    16,587 (1,648 flops)
+Top cells after repair, C       about 259,000 um^2      267,958 um^2            270,184 um^2
+North region                    about 516 um            526.02 um               529.80 um
+Strip                           about 4,962 um,         1,244.16 x 5,012.28     1,244.16 x 5,061.42
+                                3.99:1                  um, 4.03:1              um, 4.07:1
+Top utilization                 50 %                    50.3 % routed           50.2 % routed
+==============================  ======================  ======================  ======================
+
+The release 1.2 column is from runs ``north-pg-route-7`` and
+``north-top-route-6``.
 
 The macro keeps the position at the west end of the top edge, the
 orientation and the keep-out of section 9.3. The link register and the

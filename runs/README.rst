@@ -143,6 +143,19 @@ run                      stage reached       WNS        TNS       hold      over
 ``north-pg-signoff-4``   sign-off (PASS)     +0.058     0.000     +0.059    0         0      499,450
 ``north-top-signoff-4``  sign-off (PASS)     +0.360     0.000     +0.105    0         0      269,900
 ``north-checks-3``       own checks (PASS)   +0.058     0.000     +0.053    n/a       0      n/a
+``north-pg-route-6``     routing, ECO        +0.209     0.000     +0.056    0         0      500,400
+``north-pg-slack-1``     slack (PASS)        +0.248     0.000     +0.039    n/a       n/a    500,400
+``north-pg-route-7``     routing, ECO        +0.105     0.000     +0.066    0         0      499,058
+``north-pg-slack-2``     slack (PASS)        +0.232     0.000     +0.068    n/a       n/a    499,058
+``north-pg-mutants-2``   mutants, seed 2     n/a        n/a       n/a       n/a       n/a    n/a
+``north-top-mutants-2``  mutants (FAIL)      n/a        n/a       n/a       n/a       n/a    n/a
+``north-mutant-proofs``  mutant proofs       n/a        n/a       n/a       n/a       n/a    n/a
+``north-top-cases-1``    bench               n/a        n/a       n/a       n/a       n/a    n/a
+``north-pg-cases-1``     bench               n/a        n/a       n/a       n/a       n/a    n/a
+``north-pg-mutants-3``   mutants, seed 2     n/a        n/a       n/a       n/a       n/a    n/a
+``north-top-mutants-3``  mutants (FAIL)      n/a        n/a       n/a       n/a       n/a    n/a
+``north-pg-signoff-5``   sign-off (PASS)     +0.232     0.000     +0.068    0         0      499,058
+``north-top-route-6``    routing, ECO        +0.649     0.000     +0.144    0         0      270,184
 =======================  ==================  =========  ========  ========  ========  =====  =================
 
 The records are ``trial_synthesis_paths.rst``, ``pathgroup_place_sram_read.rst``,
@@ -151,7 +164,8 @@ The records are ``trial_synthesis_paths.rst``, ``pathgroup_place_sram_read.rst``
 ``upsampler_mutants.rst``, ``clock_spine.rst``, ``outline_signoff.rst``,
 ``release_rebuild.rst``, ``release_1_0.rst``, ``antenna_strict.rst``,
 ``dual_first_pass.rst``, ``dual_closure.rst``, ``release_1_1.rst``,
-``mutants_seed2.rst`` and ``north_first_pass.rst``; the ``dual-`` runs are
+``mutants_seed2.rst``, ``north_first_pass.rst``, ``north_partition_margin.rst``
+and ``mutants_north_seed2.rst``; the ``dual-`` runs are
 those of the dual-path derivative, in ``build/dual``, and the ``north-`` runs
 those of the north derivative, in ``build/north`` (area: the partition's
 cells, then the top's, both after repair; the trial's are synthesized). Run

@@ -92,15 +92,15 @@ pathgroup_north,bench_latency_excess_cycles,19
 pathgroup_north,bench_samples_per_kcycle,1000
 pathgroup_north,bench_steady_from_ns,56496.2
 pathgroup_north,bench_steady_to_ns,66146.1
-pathgroup_north,cell_area_um2,499454
-pathgroup_north,core_area_um2,1.3539e+06
-pathgroup_north,die_area_um2,1.36855e+06
+pathgroup_north,cell_area_um2,499058
+pathgroup_north,core_area_um2,1.36796e+06
+pathgroup_north,die_area_um2,1.38266e+06
 pathgroup_north,excepted_endpoints,0
 pathgroup_north,exceptions,2
-pathgroup_north,hold_slack_ns,0.058956
+pathgroup_north,hold_slack_ns,0.068415
 pathgroup_north,period_ns,7.272
-pathgroup_north,power_mw,36.9935
-pathgroup_north,setup_slack_ns,0.058139
+pathgroup_north,power_mw,37.0079
+pathgroup_north,setup_slack_ns,0.231528
 pathgroup_north,synth_cells,31370
 pathgroup_north,timed_endpoints,19662
-pathgroup_north,wire_length_um,1.8973e+06
+pathgroup_north,wire_length_um,1.90561e+06
