@@ -156,6 +156,7 @@ run                      stage reached       WNS        TNS       hold      over
 ``north-top-mutants-3``  mutants (FAIL)      n/a        n/a       n/a       n/a       n/a    n/a
 ``north-pg-signoff-5``   sign-off (PASS)     +0.232     0.000     +0.068    0         0      499,058
 ``north-top-route-6``    routing, ECO        +0.649     0.000     +0.144    0         0      270,184
+``north-top-signoff-5``  sign-off (PASS)     +0.591     0.000     +0.120    0         0      270,180
 =======================  ==================  =========  ========  ========  ========  =====  =================
 
 The records are ``trial_synthesis_paths.rst``, ``pathgroup_place_sram_read.rst``,

@@ -40,19 +40,19 @@ londrina_north,bench_latency_excess_cycles,19
 londrina_north,bench_samples_per_kcycle,1000
 londrina_north,bench_steady_from_ns,56496.2
 londrina_north,bench_steady_to_ns,66146.1
-londrina_north,cell_area_um2,269897
-londrina_north,core_area_um2,6.23608e+06
-londrina_north,die_area_um2,6.23608e+06
+londrina_north,cell_area_um2,270184
+londrina_north,core_area_um2,6.29722e+06
+londrina_north,die_area_um2,6.29722e+06
 londrina_north,excepted_endpoints,4
 londrina_north,exceptions,6
-londrina_north,hold_slack_ns,0.104831
+londrina_north,hold_slack_ns,0.11954
 londrina_north,max_delays_ns,7.272
 londrina_north,period_ns,7.272
-londrina_north,power_mw,190.739
-londrina_north,setup_slack_ns,0.359685
-londrina_north,synth_cells,16449
+londrina_north,power_mw,190.709
+londrina_north,setup_slack_ns,0.590611
+londrina_north,synth_cells,16582
 londrina_north,timed_endpoints,12349
-londrina_north,wire_length_um,758388
+londrina_north,wire_length_um,768676
 pathgroup,bench_cycles,10004
 pathgroup,bench_latency_excess_cycles,19
 pathgroup,bench_samples_per_kcycle,1000
