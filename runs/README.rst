@@ -157,6 +157,7 @@ run                      stage reached       WNS        TNS       hold      over
 ``north-pg-signoff-5``   sign-off (PASS)     +0.232     0.000     +0.068    0         0      499,058
 ``north-top-route-6``    routing, ECO        +0.649     0.000     +0.144    0         0      270,184
 ``north-top-signoff-5``  sign-off (PASS)     +0.591     0.000     +0.120    0         0      270,180
+``north-checks-4``       own checks (PASS)   +0.230     0.000     +0.014    n/a       0      n/a
 =======================  ==================  =========  ========  ========  ========  =====  =================
 
 The records are ``trial_synthesis_paths.rst``, ``pathgroup_place_sram_read.rst``,
@@ -177,7 +178,16 @@ clone of commit ``bbaaf44``, the first with the north build's CI: PASS in
 1,191 s, beside the strict antenna check of the north top. Runs
 ``north-pg-signoff-4``, ``north-top-signoff-4`` and ``north-checks-3`` are
 ``make PATHS=2 FLOORPLAN=north signoff`` of commit ``7fcb4e3`` from a clean
-clone. The
+clone. Runs ``north-pg-route-6`` and ``north-pg-route-7`` are the partition's
+attempts on its setup margin, in a separate work tree, and
+``north-pg-slack-1`` and ``north-pg-slack-2`` the sign-off's slack and
+electrical checks on their layouts (record ``north_partition_margin.rst``).
+The ``north-`` mutant runs read only the sources, in a separate work tree, and
+``north-mutant-proofs`` is ``tests/mutants/prove.sh`` on the current resampler
+(record ``mutants_north_seed2.rst``). Runs ``north-pg-signoff-5``,
+``north-top-route-6``, ``north-top-signoff-5`` and ``north-checks-4`` are the
+release layouts in the working tree (``north-checks-4`` without the strict
+antenna check of the top). The
 ``dual-top-rows-`` runs tried input regions of 55 to 49 rows against the
 first pass's partition, in separate work trees, and their area is the top's
 cells on global routes. Runs ``pg-signoff-10``, ``top-signoff-10`` and
