@@ -392,37 +392,43 @@ it into ``build/north`` with the partition's scripts of release 1.1 and the
 top's own floorplan, grid, placement and clock-tree scripts for the bottom
 row and the north region (Channel Specification, section 14). The build
 passes every lane through the partition without a register, sets the pin
-sides by lane direction, an allowance of 1.12 and a placed target of 50.2 %
+sides by lane direction, an allowance of 1.135 and a placed target of 49.7 %
 for the partition, a setup margin of 0.20 ns for the partition's repairs and
 a bottom row of three rows at the top, and keeps the routed ECO stage of both
-levels. The first full pass is recorded in Runs, North derivative: trial
-synthesis and first full pass. A clone of commit ``7fcb4e3`` with an empty
-build folder ran ``make PATHS=2 FLOORPLAN=north signoff`` once in 5,904 s
-(runs ``north-pg-signoff-4``, ``north-top-signoff-4`` and
-``north-checks-3``). Both GDS equal those of runs ``north-pg-signoff-3`` and
-``north-top-signoff-3`` byte for byte, and every figure of this section is
-that of both builds. The figures of the levels are given in the next table.
+levels. The partition's flow reads each corner's extraction at the
+sign-off's scale of capacitance with the LEF's cut resistance
+(``RC_CORNERS=signoff``). The first full pass is recorded in Runs, North
+derivative: trial synthesis and first full pass, and the partition's rebuild
+at 292 rows in Runs, North partition: setup margin and extraction
+correlation. The figures of this section come from the sign-off of the
+rebuilt partition and of the top built on it (runs ``north-pg-signoff-5``
+and ``north-top-signoff-5``, on the layouts of runs ``north-pg-route-7`` and
+``north-top-route-6``) and from the project's own checks on both layouts
+(run ``north-checks-4``), unless another run is named. The figures of the
+levels are given in the next table.
 
 =============================  ==========================  ==========================
 Figure                         ``pathgroup_north``         ``londrina_north``
 =============================  ==========================  ==========================
-Sign-off                       PASS, 28 checks             PASS, 30 checks
-                               (``north-pg-signoff-4``)    (``north-top-signoff-4``)
-Setup, slow corner             +0.058 ns                   +0.360 ns
-Hold, fast corner              +0.059 ns                   +0.105 ns
-Synthesized, logic, placed     31,370, 29,899, 37,233      16,449, 15,860, 19,064
+Sign-off                       PASS, 29 checks             PASS, 30 checks
+                               (``north-pg-signoff-5``)    (``north-top-signoff-5``)
+Setup, slow corner             +0.232 ns                   +0.591 ns
+Hold, fast corner              +0.068 ns                   +0.120 ns
+Synthesized, logic, placed     31,370, 29,899, 36,864      16,582, 15,961, 19,099
 Registers                      2,621                       1,648
-Cell area after routing        499,454 um^2 (54.7 %)       269,897 um^2 (50.6 %)
-Die                            1,244.16 x 1,099.98 um      1,244.16 x 5,012.28 um
-Static IR drop                 0.05 %                      0.94 %; DAC pins 9.81 mV
-                                                           and 11.33 mV
+Cell area after routing        499,058 um^2 (53.7 %)       270,184 um^2 (50.2 %)
+Die                            1,244.16 x 1,111.32 um      1,244.16 x 5,061.42 um
+Die-area goal                  1,382,660 um^2 against      6,297,216 um^2 against
+                               1,383,000 um^2              6,305,000 um^2
+Static IR drop                 0.07 %                      0.94 %; DAC pins 9.79 mV
+                                                           and 11.32 mV
 DRC, LVS                       clean                       clean
 =============================  ==========================  ==========================
 
-The channel places 16 SRAMs and 167,996 cells (4 x 37,233 + 19,064), of which
-135,456 are logic cells, and 12,132 registers. Against release 1.1 each
-partition places 1,339 more cells, the repeaters and hold cells of its
-feedthrough lanes less the 199 lane flops that it drops, and the top 2,324
+The channel places 16 SRAMs and 166,555 cells (4 x 36,864 + 19,099), of which
+135,557 are logic cells, and 12,132 registers. Against release 1.1 each
+partition places 970 more cells, the repeaters and hold cells of its
+feedthrough lanes less the 199 lane flops that it drops, and the top 2,359
 more, among them its link and result registers (294 flops). Each partition's
 synthesized count stays under its ceiling of 34,000 and its placed count is
 over it, as in release 1.1.
@@ -436,16 +442,16 @@ The routed derivative is shown below, with the macro at the top left.
    :width: 120px
    :alt: Routed north derivative, bottom row, four partitions, north region with the macro at the top left
 
-The partition keeps release 1.1's width and its 289 rows, since the
-feedthrough repeaters and hold cells grew its cells by 1.121 from synthesis
-with scan to routing, and the allowance of 1.12 in the area equation of the
-Channel Specification, section 9.2, holds it at release 1.1's height. The
-north region's height of 526.02 um follows from the top's 50 % with the
+The partition keeps release 1.1's width and takes the 292 rows of its
+die-area goal (1,111.32 um), which the allowance of 1.135 in the area
+equation of the Channel Specification, section 9.2, gives with the
+feedthrough repeaters and hold cells (Channel Specification, section 14.5).
+The north region's height of 529.80 um follows from the top's 50 % with the
 top's measured growth of 1.205 (Channel Specification, section 14.5). The
 positions of the parts and the pins of both levels are given in the
-Integration Notes, section 9.2. The routed partition's cells fill 54.7 % of
-its rows and the top's own cells 50.6 % of its free area (run
-``north-checks-3``), within the checks' bands of 53.0 to 55.0 % and 49.0 to
+Integration Notes, section 9.2. The routed partition's cells fill 53.7 % of
+its rows and the top's own cells 50.2 % of its free area (run
+``north-checks-4``), within the checks' bands of 53.0 to 55.0 % and 49.0 to
 51.0 %. The top therefore meets the target that release 1.1 misses, because
 the free area beside the macro now holds the decoder, the resampler and the
 path sum.
@@ -457,23 +463,26 @@ Every lane crosses the partition in its east column, with repeaters on the
 way. The only registers on the partition's lanes are its ``bc_in`` register,
 its slot-0 result register, its error register and its position registers.
 The port budgets that the lanes need and their flat timing are given in the
-Integration Notes, section 9.4. The broadcast reaches ``u_pg0`` 1.67 ns inside the
-period and the results leave it 1.01 ns inside, at the slow corner (run
-``north-checks-3``).
+Integration Notes, section 9.4. The broadcast reaches ``u_pg0`` 1.91 ns inside
+the period and the results leave it 1.89 ns inside, at the slow corner (run
+``north-checks-4``).
 
 The clock keeps the spine of section 4. The north region's registers take the
-clock 0.22 to 0.31 ns after the partitions' registers, and the bottom row's
-tree is brought halfway between the two by 13 delay buffers ahead of its
-root, so that its pin registers stand within the port skew limit of both the
-top's sign-off, which counts from the north region, and flat timing, which
-counts from the partitions (Runs, North derivative: trial synthesis and first
-full pass). The macro's ``CLK`` pin leads the north region's registers by
-0.877 ns (slow) and 0.349 ns (fast), and flat timing gives +3.176 ns of setup
-and +0.105 ns of hold at its data pins (run ``north-checks-3``). The tree has
-2,627 clock pins in each partition and 1,660 in the top, with a worst clock
-slew at the typical corner of 61.8 ps and 63.0 ps against 150 ps, and the
-top's port registers stand within 0.311 ns of its mean against 0.5 ns (runs
-``north-pg-signoff-4`` and ``north-top-signoff-4``).
+clock 0.40 to 0.43 ns after the partitions' registers, and the clock-tree
+stage aims the bottom row's tree halfway between the two with 13 delay
+buffers ahead of its root, so that its pin registers stand within the port
+skew limit of both the top's sign-off, which counts from the north region,
+and flat timing, which counts from the partitions (Runs, North derivative:
+trial synthesis and first full pass). After extraction the bottom row's
+registers take the clock level with the partitions' (1.963 ns against 1.947
+to 1.985 ns at the slow corner). The macro's ``CLK`` pin leads the north
+region's registers by 1.046 ns (slow) and 0.403 ns (fast), and flat timing
+gives +2.999 ns of setup and +0.170 ns of hold at its data pins (run
+``north-checks-4``). The tree has 2,627 clock pins in each partition and
+1,660 in the top, with a worst clock slew at the typical corner of 64.1 ps
+and 58.1 ps against 150 ps, and the top's port registers stand within
+0.395 ns of its mean against 0.5 ns (runs ``north-pg-signoff-5`` and
+``north-top-signoff-5``).
 
 10.3 Power grid and macro straps
 --------------------------------
@@ -483,8 +492,8 @@ top's TopMetal2 stripes. The macro's straps land among the north region's
 logic, so the top's 18 mV is split into 6 mV for the straps with their cuts
 and 12 mV for the grid beneath the landing (Channel Specification, section
 14.7). The four straps of section 3 fit that share unchanged, at 5.20 mV and
-5.49 mV for one strap alone at 20 mA, and the grid beneath adds 7.65 mV and
-8.67 mV (run ``north-checks-3``). The straps' currents and the drops of both
+5.49 mV for one strap alone at 20 mA, and the grid beneath adds 7.62 mV and
+8.66 mV (run ``north-checks-4``). The straps' currents and the drops of both
 levels are given in the Integration Notes, section 9.5.
 
 10.4 Timing
@@ -497,37 +506,48 @@ table, in ns.
 Level                  Mode   Setup,   Setup,   Hold,    Hold,    Run
                               slow     fast     slow     fast
 =====================  =====  =======  =======  =======  =======  ========================
-``pathgroup_north``    func   +0.058   +0.686   +0.362   +0.099   ``north-pg-signoff-4``
-``pathgroup_north``    shift  +21.623  +25.286  +0.205   +0.059   ``north-pg-signoff-4``
-``londrina_north``     func   +0.360   +2.643   +0.355   +0.105   ``north-top-signoff-4``
-``londrina_north``     shift  +6.626   +7.030   +0.355   +0.105   ``north-top-signoff-4``
-Flat                   func   +0.058   +2.681   +0.255   +0.053   ``north-checks-3``
-Flat                   shift  +6.626   +7.030   +0.255   +0.053   ``north-checks-3``
+``pathgroup_north``    func   +0.232   +0.684   +0.210   +0.068   ``north-pg-signoff-5``
+``pathgroup_north``    shift  +22.193  +25.539  +0.210   +0.068   ``north-pg-signoff-5``
+``londrina_north``     func   +0.591   +2.719   +0.414   +0.141   ``north-top-signoff-5``
+``londrina_north``     shift  +6.528   +7.000   +0.414   +0.120   ``north-top-signoff-5``
+Flat                   func   +0.230   +2.721   +0.325   +0.056   ``north-checks-4``
+Flat                   shift  +6.528   +7.000   +0.195   +0.014   ``north-checks-4``
 =====================  =====  =======  =======  =======  =======  ========================
 
-The partition's setup at the slow corner is the derivative's worst slack,
-both alone and flat. Its route stage leaves -0.299 ns that the routed ECO
-repairs, and the sign-off's extraction reads about 0.12 ns worse than the
-flow's (runs ``north-pg-route-5`` and ``north-pg-signoff-3``).
+The partition's setup at the slow corner is the derivative's worst setup
+slack, both alone and flat, where the same multiplier path of path 0 reads
++0.230 ns in every partition. Its route stage leaves -0.364 ns, and the
+routed ECO repairs it to +0.105 ns in the flow, which reads each corner at
+the sign-off's scale and is up to 0.1 ns pessimistic on the multiplier paths
+(run ``north-pg-route-7``). The sign-off reads +0.232 ns.
+
+The thinnest hold margin is that of flat timing in ``shift`` at the fast
+corner, +0.014 ns from the ``scan_en`` pin to the scan enable of bottom row
+registers (``u_link_rx.holdoff_count[0]``, ``u_status_output.st_error``).
+Flat timing counts the pin's minimum delay of 0 from the clock of a
+``u_pg0`` register (0.753 ns), and these registers take the clock at
+0.848 ns (run ``north-checks-4``).
 
 10.5 Checks and verification
 ----------------------------
 
 Both levels pass DRC, LVS and the antenna check with no error and no waiver,
-and the project's own checks pass on the routed layouts. The figures are
-given in the next table.
+and the project's own checks pass on the routed layouts. The strict antenna
+check of the top was last run on the 289-row layout. The figures are given
+in the next table.
 
 ==============  ===================================  ===================================
 Check           ``pathgroup_north``                  ``londrina_north``
-                (``north-pg-signoff-4``)             (``north-top-signoff-4``)
+                (``north-pg-signoff-5``)             (``north-top-signoff-5``)
 ==============  ===================================  ===================================
 DRC             0 markers, 862 rules                 0 markers, 590 rules
-LVS             80,797 instances, 37,443 nets,       44,474 instances, 20,667 nets,
+LVS             81,565 instances, 37,073 nets,       44,683 instances, 20,702 nets,
                 715 ports                            60 ports
 Antenna         0 nets                               0 nets
-Strict antenna  0 markers (``north-checks-3``)       0 markers (``north-checks-3``),
-                                                     partitions merged
-Routing         0 violations, 0 of 37,441 nets       0 violations, 0 of 20,663 nets
+Strict antenna  0 markers (``north-checks-4``)       0 markers, partitions merged, on
+                                                     the 289-row layout
+                                                     (``north-checks-3``)
+Routing         0 violations, 0 of 37,071 nets       0 violations, 0 of 20,698 nets
                 open                                 open
 Coverage        lines and branches 100 %             lines and branches 100 %
 Mutants         30 of 30 and 20 of 20                30 of 30 and 20 of 20
@@ -535,9 +555,9 @@ Mutants         30 of 30 and 20 of 20                30 of 30 and 20 of 20
 
 The testbench's eleven runs pass on the RTL and on the netlists, with a
 latency of 19 cycles beyond the programmed delay and 1000 samples per 1000
-cycles. The scan shift simulation flushed four chains of 3,037, 3,038, 3,036
+cycles. The scan shift simulation flushed four chains of 3,037, 3,037, 3,037
 and 3,016 flops, and the four-state simulation found no control output
-unknown after reset (run ``north-checks-3``). As in section 6, LVS and DRC
+unknown after reset (run ``north-checks-4``). As in section 6, LVS and DRC
 take the SRAMs and the macro as black boxes, and the top takes the partition
 as one, checked at its own level.
 
@@ -550,25 +570,38 @@ reason.
 =============================  ==========================================================
 Item                           Reason
 =============================  ==========================================================
-Partition setup margin         +0.058 ns at the slow corner (run
-                               ``north-pg-signoff-4``), see section 10.4.
-Lane margins                   The results leave ``u_pg0`` 1.01 ns and the broadcast
-                               reaches it 1.67 ns inside the period (run
-                               ``north-checks-3``). Each feedthrough arc is timed
+Partition setup margin         +0.232 ns at the slow corner (run
+                               ``north-pg-signoff-5``), diagnosed in Runs, North
+                               partition: setup margin and extraction correlation.
+                               The routed ECO stops short of its 0.20 ns aim because
+                               the flow now reads up to 0.1 ns pessimistic, see
+                               section 10.4.
+Flat hold in ``shift``         +0.014 ns at the fast corner from the ``scan_en`` pin
+                               to bottom row registers (run ``north-checks-4``), see
+                               section 10.4.
+North region clock             0.40 to 0.43 ns after the partitions' registers at the
+                               slow corner against the budgets' 0.5 ns (run
+                               ``north-checks-4``).
+Lane margins                   The results leave ``u_pg0`` 1.89 ns and the broadcast
+                               reaches it 1.91 ns inside the period (run
+                               ``north-checks-4``). Each feedthrough arc is timed
                                against about 0.13 ns less than its 1.00 ns, because
                                the derates apply to the budgets' reference clock.
 Reset across the strip         The top's reset climbs 4.4 mm from the bottom row to
                                the north region, so placement reads -2.37 ns until
                                the clock-tree stage routes the strip's nets in the
                                TopMetal1 corridor (run ``north-top-route-1``).
-Die-area goals                 They joined the limits after the runs of this section
-                               and no sign-off has judged them yet (Integration
-                               Notes, section 9.7).
+Die-area goals                 Met at both levels (runs ``north-pg-signoff-5`` and
+                               ``north-top-signoff-5``). The partition stands at the
+                               goal's 292 rows with 340 um^2 to spare, so a taller
+                               partition needs a new goal.
+Strict antenna of the top      Last run on the 289-row layout (run
+                               ``north-checks-3``), not yet on the current one.
 Release run                    Not made for either level.
-Equivalence with the RTL       489 of 9,227 compare points of the partition and 270 of
+Equivalence with the RTL       486 of 9,227 compare points of the partition and 269 of
                                6,294 of the top rest on 20,000 random cycles, not on a
-                               proof (runs ``north-pg-signoff-4``,
-                               ``north-top-signoff-4``).
+                               proof (runs ``north-pg-signoff-5``,
+                               ``north-top-signoff-5``).
 Second draw of mutants         Recorded for release 1.1 only, whose top caught 25 of
                                30 against 85 %. Four of its five survivors lie in the
                                resampler and the interpolator, which this build

@@ -523,10 +523,14 @@ north region beside the DAC macro (Channel Specification, section 14). Its
 sign-off levels are ``pathgroup_north`` and ``londrina_north``. The top keeps
 the module name, ports, port edges and constraint files of release 1.1, and
 the macro keeps its views. The partition has the ports of the Interface
-Specification, section 12.1, and constraints of its own. The figures of this
-section come from the clean build of runs ``north-pg-signoff-4``,
-``north-top-signoff-4`` and ``north-checks-3``, whose GDS equal those of
-runs ``north-pg-signoff-3`` and ``north-top-signoff-3`` byte for byte.
+Specification, section 12.1, and constraints of its own. The partition is
+292 rows tall, the outline of its die-area goal, and its flow reads each
+corner's extraction at the sign-off's scale (Runs, North partition: setup
+margin and extraction correlation). The figures of this section come from
+the sign-off of that partition and of the top built on it (runs
+``north-pg-signoff-5`` and ``north-top-signoff-5``) and from the project's
+own checks on both layouts (run ``north-checks-4``), unless another run is
+named.
 
 9.1 Builds
 ----------
@@ -549,7 +553,7 @@ release 1.1, and ``make PATHS=2 FLOORPLAN=north`` builds release 1.2.
 9.2 Outline and pins
 --------------------
 
-The block is 1,244.16 x 5,012.28 um (4.03:1). Its parts are stacked from the
+The block is 1,244.16 x 5,061.42 um (4.07:1). Its parts are stacked from the
 bottom edge as given in the next table, with 15 um channels between the
 bottom row and ``u_pg0``, between the partitions and between ``u_pg3`` and
 the north region.
@@ -558,22 +562,22 @@ the north region.
 Part                      y (um)
 ========================  ==================================================
 Bottom row                0 to 11.34 (three rows)
-``u_pg0`` to ``u_pg3``    From 26.34, 1,141.32, 2,256.30 and 3,371.28, each
-                          1,099.98 um tall and placed in N at x = 0
-North region              4,486.26 to 5,012.28, with ``u_dac`` in N at
-                          x = 15.36 to 415.36 and y = 4,712.28 to 5,012.28
+``u_pg0`` to ``u_pg3``    From 26.34, 1,152.66, 2,278.98 and 3,405.30, each
+                          1,111.32 um tall and placed in N at x = 0
+North region              4,531.62 to 5,061.42, with ``u_dac`` in N at
+                          x = 15.36 to 415.36 and y = 4,761.42 to 5,061.42
 ========================  ==================================================
 
 The edges are used as in section 1, and every signal pin has the layer,
 width and depth of section 2. The pins whose place differs from section 2
 are given in the next table, as pin centres in the routed layout of run
-``north-top-signoff-4``. The scan, scan control and status pins and the
+``north-top-signoff-5``. The scan, scan control and status pins and the
 serial outputs keep their x.
 
 ================  ===============================  =====  ======  =========  =====================
 Group             Pins, west to east               Dir    Edge    Layer      x (um)
 ================  ===============================  =====  ======  =========  =====================
-Clock, reset      ``clk``, ``rst_n``               in     bottom  Metal2     544.32, 546.72
+Clock, reset      ``clk``, ``rst_n``               in     bottom  Metal2     541.92, 544.32
 Input link        ``rx_valid``, ``rx_sop``         in     bottom  Metal2     779.52, 781.92
                   ``rx_cfg[7]`` to ``[0]``         in     bottom  Metal2     784.32 to 801.12
                   ``rx_i[11]`` to ``[0]``          in     bottom  Metal2     803.52 to 829.92
@@ -581,10 +585,10 @@ Input link        ``rx_valid``, ``rx_sop``         in     bottom  Metal2     779
 Analog supply     ``AVDD``, ``AVSS``               inout  top     TopMetal2  35.36 to 395.36
 ================  ===============================  =====  ======  =========  =====================
 
-``AVDD`` covers y = 4,992.28 to 5,002.28 um and ``AVSS`` y = 4,974.28 to
-4,984.28 um, each over the macro's own pin. The partition's signal pins
+``AVDD`` covers y = 5,041.42 to 5,051.42 um and ``AVSS`` y = 5,023.42 to
+5,033.42 um, each over the macro's own pin. The partition's signal pins
 stand on its short edges on a 0.96 um pitch, Metal2 and Metal4 in turn, as
-listed in the next table from its abstract in run ``north-pg-signoff-4``.
+listed in the next table from its abstract in run ``north-pg-signoff-5``.
 Each lane takes the same x range on both edges, so the four placements stack
 with straight hops. Its supply pins are its TopMetal1 stripes.
 
@@ -606,32 +610,35 @@ x (um)                 Bottom edge                           Top edge
 stand in the bottom row, the spine climbs the gap of the partitions'
 TopMetal1 grid, and the north region's local tree starts at its end, where
 one buffer drives the macro's ``CLK`` (Channel Specification, section 14.7).
-The bottom row's tree is brought halfway between the partitions and the north
-region by 13 delay buffers ahead of its root. The insertion from the ``clk``
-pin is given in the next table, as the latest rise at each point from the
-flat timing of run ``north-checks-3``, and for the top's own registers as the
-mean of run ``north-top-signoff-4``. The figures are the same in both modes.
+The clock-tree stage aims the bottom row's tree halfway between the
+partitions and the north region with 13 delay buffers ahead of its root.
+After extraction it arrives level with the partitions' registers. The
+insertion from the ``clk`` pin is given in the next table, as the latest rise
+at each point from the flat timing of run ``north-checks-4``, and for the
+top's own registers as the mean of run ``north-top-signoff-5``. The figures
+are the same in both modes.
 
 =====================================  ================================  ================================
 Point                                  Slow corner                       Fast corner
 =====================================  ================================  ================================
-Clock pins of ``u_pg0`` to ``u_pg3``   0.547, 0.607, 0.615, 0.620 ns     0.224, 0.268, 0.274, 0.277 ns
-Partition registers, mean of each      1.972 to 2.065 ns                 0.816 to 0.885 ns
-Bottom row registers, mean             1.943 ns                          0.837 ns
-North region registers, mean           2.281 ns                          0.940 ns
-Macro ``CLK`` pin                      1.404 ns                          0.591 ns
-Top's registers, mean                  2.154 ns                          0.902 ns
+Clock pins of ``u_pg0`` to ``u_pg3``   0.604, 0.621, 0.629, 0.635 ns     0.243, 0.256, 0.262, 0.266 ns
+Partition registers, mean of each      1.947 to 1.985 ns                 0.797 to 0.827 ns
+Bottom row registers, mean             1.963 ns                          0.848 ns
+North region registers, mean           2.381 ns                          0.951 ns
+Macro ``CLK`` pin                      1.335 ns                          0.548 ns
+Top's registers, mean                  2.261 ns                          0.904 ns
 =====================================  ================================  ================================
 
-The partition clock pins lie within 0.073 ns (slow) and 0.053 ns (fast) of
+The partition clock pins lie within 0.031 ns (slow) and 0.023 ns (fast) of
 each other, against the 0.1 ns of the Channel Specification, section 14.7.
-The north region's registers take the clock 0.22 to 0.31 ns after the
+The north region's registers take the clock 0.40 to 0.43 ns after the
 partitions' registers at the slow corner, within the 0.5 ns that the
 partition budgets allow for. Nearly all of the top's registers stand in the
 north region, so the top's port budgets of section 4.2 now count from a
-clock 2.154 ns after the ``clk`` pin at the slow corner, against 1.422 ns in
-release 1.0. The pin registers in the bottom row stand 0.311 ns before that
-mean, within the port skew limit of 0.5 ns (run ``north-top-signoff-4``).
+clock 2.261 ns after the ``clk`` pin at the slow corner, against 1.422 ns in
+release 1.0. The pin registers in the bottom row stand up to 0.395 ns before
+that mean, within the port skew limit of 0.5 ns (run
+``north-top-signoff-5``).
 
 9.4 Lanes and partition budgets
 -------------------------------
@@ -676,7 +683,7 @@ the files ``pathgroup_north_MODE_CORNER.sdc``, with the reference register
 written in as in section 7.1, and the manifest lists these files as the
 partition's budgets.
 
-Run ``north-checks-3`` timed every lane flat from the sign-off's extraction
+Run ``north-checks-4`` timed every lane flat from the sign-off's extraction
 of both levels. The slacks of the longest and the shortest hop of each lane
 are given in the next table, in ns in ``func``. In ``shift`` every hold slack
 is the same and every setup slack is 32.728 ns larger.
@@ -685,51 +692,55 @@ is the same and every setup slack is 32.728 ns larger.
 Lane                                        Setup,      Setup,      Hold,       Hold,
                                             slow        fast        slow        fast
 ==========================================  ==========  ==========  ==========  ==========
-Broadcast, north region to ``u_pg0``        +1.671      +5.006      +2.739      +1.074
-Broadcast, north region to ``u_pg3``        +4.499      +6.109      +0.983      +0.340
-Result, ``u_pg0`` to ``u_result_register``  +1.012      +4.690      +3.644      +1.373
-Result, ``u_pg3`` to ``u_result_register``  +3.728      +5.707      +1.670      +0.660
-Link, pin register to link register         +2.127      +5.168      +2.759      +1.020
-Status, north region to bottom row          +2.113      +5.113      +3.794      +1.306
+Broadcast, north region to ``u_pg0``        +1.912      +5.207      +2.361      +0.929
+Broadcast, north region to ``u_pg3``        +4.340      +6.103      +1.075      +0.376
+Result, ``u_pg0`` to ``u_result_register``  +1.894      +4.974      +3.542      +1.426
+Result, ``u_pg3`` to ``u_result_register``  +4.027      +5.809      +1.836      +0.769
+Link, pin register to link register         +2.118      +5.187      +1.695      +0.748
+Status, north region to bottom row          +2.219      +5.295      +2.971      +1.185
 ==========================================  ==========  ==========  ==========  ==========
 
 The longest hops, the broadcast into ``u_pg0`` and the results out of it,
-run the length of the strip in one clock with 1.67 ns and 1.01 ns to spare at
-the slow corner. At the macro's data pins flat timing gives +3.176 ns of
-setup (slow) and +0.105 ns of hold (fast).
+run the length of the strip in one clock with 1.91 ns and 1.89 ns to spare at
+the slow corner. At the macro's data pins flat timing gives +2.999 ns of
+setup (slow) and +0.170 ns of hold (fast).
 
 9.5 Supplies and DAC macro
 --------------------------
 
 The top's TopMetal2 stripes are those of section 3.1, 4.8 um wide on a 30 um
-pitch per net, with the lowest pair from y = 3.98 to 15.58 um. ``VDD`` has
-166 stripes and ``VSS`` 165, which end in 322 and 320 supply pins on the long
-edges. The Metal1 rails of the bottom row and of the north region also end on
-both long edges as pins. Every pin on the west edge lies below the macro's
-halo (y = 4,697.28 um).
+pitch per net, with one pair in the landing band under the macro's halo.
+Below ``u_pg0`` the grid has a ``VDD`` stripe at y = 0.80 to 3.20 um, 2.4 um
+wide and ending at x = 1,193.00 um, and a ``VSS`` stripe off the pitch at
+y = 7.60 to 12.40 um. The pitch positions that fall in channels carry no
+stripe (``VSS`` centred at y = 25.52, 2,275.52 and 4,525.52 um, ``VDD`` at
+1,142.32 and 3,392.32 um). ``VDD`` has 167 stripes and ``VSS`` 166, which end
+in 323 and 322 supply pins on the long edges. The Metal1 rails of the bottom row and of
+the north region also end on both long edges as pins. Every pin on the west
+edge lies below the macro's halo (y = 4,746.42 um).
 
 The block draws no TopMetal2 over the macro or its halo. In the north region
-above y = 4,697.28 um its TopMetal2 stripes begin at x = 457.00 um (``VSS``)
+above y = 4,746.42 um its TopMetal2 stripes begin at x = 457.00 um (``VSS``)
 and 467.00 um (``VDD``), so TopMetal2 west of x = 457.00 um and above
-y = 4,697.28 um is left to the chip, apart from the ``AVDD`` and ``AVSS``
+y = 4,746.42 um is left to the chip, apart from the ``AVDD`` and ``AVSS``
 pins. As in section 3.2, the chip must bring both analog supplies in on
 TopMetal2, and the macro's ``VDD`` and ``VSS`` are strapped inside the block.
 
-The keep-out is that of section 5.1. The DAC check of run ``north-checks-3``
+The keep-out is that of section 5.1. The DAC check of run ``north-checks-4``
 found no cell in the macro or its halo and no shape of the block on Metal1 to
 Metal4 or TopMetal2 over it, and 39 shapes reaching the macro's pins through
 the openings of its abstract. The straps run south from the macro's pins onto
 the TopMetal2 pair in the 15 um band under the halo (``VSS`` from
-y = 4,683.98 um and ``VDD`` from 4,690.78 um). The check measured them as in
+y = 4,733.12 um and ``VDD`` from 4,739.92 um). The check measured them as in
 the next table, with the currents of the top's sign-off analysis at the
 macro's 20 mA.
 
 ====================  ===============  ========  ============  ==================  ===========
 Straps, pin x (um)    Pin to stripe    Width     TopVia2 cuts  Current, worst cut  R, 20 mA
 ====================  ===============  ========  ============  ==================  ===========
-VDD, 70.36            19.1 um          10.00 um  10            7.22 mA, 2.50 mA    260 mohm,
+VDD, 70.36            19.1 um          10.00 um  10            7.21 mA, 2.49 mA    260 mohm,
                                                                                    5.20 mV
-VDD, 270.36           19.1 um          10.00 um  10            4.99 mA, 1.66 mA    260 mohm,
+VDD, 270.36           19.1 um          10.00 um  10            5.00 mA, 1.67 mA    260 mohm,
                                                                                    5.20 mV
 VSS, 160.36           25.9 um          10.00 um  10            6.33 mA, 2.17 mA    274 mohm,
                                                                                    5.49 mV
@@ -740,20 +751,20 @@ VSS, 360.36           25.9 um          10.00 um  10            5.74 mA, 1.88 mA 
 The limits are 150 mA on a 10 um strap and 10 mA per TopVia2 cut. Each strap
 with its cuts stays within the 6 mV (0.3 ohm) that the Channel
 Specification, section 14.7, gives the straps of the top's 18 mV. The
-landing stripes carry 14.85 mA (``VDD``) and 10.93 mA (``VSS``) against
-76.8 mA, and the grid beneath the landing drops 7.65 mV and 8.67 mV against
+landing stripes carry 14.80 mA (``VDD``) and 10.92 mA (``VSS``) against
+76.8 mA, and the grid beneath the landing drops 7.62 mV and 8.66 mV against
 its 12 mV. The worst static drops per level are given in the next table.
 
 =====  =========================  =========================  =================
 Rail   Partition                  Top, at the macro's pins   Left for the chip
-       (``north-pg-signoff-4``)   (``north-top-signoff-4``)
+       (``north-pg-signoff-5``)   (``north-top-signoff-5``)
 =====  =========================  =========================  =================
-VDD    0.51 mV (0.04 %)           9.81 mV (0.82 %)           25.68 mV
-VSS    0.55 mV (0.05 %)           11.33 mV (0.94 %)          24.12 mV
+VDD    0.57 mV (0.05 %)           9.79 mV (0.82 %)           25.64 mV
+VSS    0.82 mV (0.07 %)           11.32 mV (0.94 %)          23.86 mV
 =====  =========================  =========================  =================
 
 Each channel draws 190.7 mW in the workload run at the typical corner (run
-``north-top-signoff-4``), an estimate because the macro's share is its
+``north-top-signoff-5``), an estimate because the macro's share is its
 specified 20 mA.
 
 9.6 Views and hand-off
@@ -761,9 +772,8 @@ specified 20 mA.
 
 ``make handoff HANDOFF_RUNS="pathgroup=RUN londrina=RUN"`` writes the
 hand-off of release 1.2 into ``build/north/handoff``. Each run is the sign-off
-of its level whose extraction in ``build/north/signoff`` the hand-off copies,
-here runs ``north-pg-signoff-4`` and ``north-top-signoff-4``. The views and
-what each rests on are given in the next table.
+of its level whose extraction in ``build/north/signoff`` the hand-off copies.
+The views and what each rests on are given in the next table.
 
 ==========================  ==================================================
 View                        Contents and source
@@ -776,8 +786,9 @@ LEF                         The partition's abstract, written from its routed
 Liberty                     The partition at the slow, typical and fast
                             corners, each written in a session of its own
                             from the routed database with the flow's
-                            extraction and the kit's SRAM models, and the
-                            macro's three views of section 5.2.
+                            extraction at the sign-off's scale of the corner
+                            and the kit's SRAM models, and the macro's three
+                            views of section 5.2.
 Model                       The macro's behavioral model and its package.
 Netlist                     The routed netlists of both levels, with and
                             without supply pins.
@@ -802,24 +813,36 @@ The items that remain open or unchecked are given in the next table.
 =========================  ======================================================
 Item                       Figure and reason
 =========================  ======================================================
-Partition setup            +0.058 ns at the slow corner (run
-                           ``north-pg-signoff-4``). The route stage leaves
-                           -0.299 ns that the routed ECO repairs, and the
-                           sign-off's extraction reads about 0.12 ns worse than
-                           the flow's (Runs, North derivative: trial synthesis
-                           and first full pass).
+Partition setup            +0.232 ns at the slow corner (run
+                           ``north-pg-signoff-5``), the derivative's worst
+                           setup slack. The first pass's +0.058 ns came from
+                           the flow's extraction, which read the corners at
+                           nominal capacitance. The flow now reads them at the
+                           sign-off's scale, up to 0.1 ns pessimistic on the
+                           multiplier paths, so the routed ECO stops short of
+                           its 0.20 ns aim (Runs, North partition: setup
+                           margin and extraction correlation).
+Flat hold                  +0.014 ns in ``shift`` at the fast corner (run
+                           ``north-checks-4``), from the ``scan_en`` pin to the
+                           scan enable of bottom row registers
+                           (``u_link_rx.holdoff_count[0]``,
+                           ``u_status_output.st_error``). Flat timing counts
+                           the pin's minimum delay of 0 from the clock of a
+                           ``u_pg0`` register (0.753 ns), and these registers
+                           take the clock at 0.848 ns.
 Feedthrough arcs           Timed against about 0.13 ns less than their 1.00 ns,
                            because the derates apply to the budgets' reference
                            clock (Channel Specification, section 14.6).
-North region clock         0.22 to 0.31 ns after the partitions' registers
-                           (run ``north-checks-3``), within the 0.5 ns of the
-                           budgets. The bottom row follows it halfway through
-                           13 delay buffers.
-Die-area goals             They joined the limits after runs
-                           ``north-pg-signoff-4`` and ``north-top-signoff-4``,
-                           whose 1,368,551 um^2 and 6,236,078 um^2 lie under
-                           the goals of 1,383,000 um^2 and 6,305,000 um^2. No
-                           sign-off has judged them yet.
+North region clock         0.40 to 0.43 ns after the partitions' registers
+                           (run ``north-checks-4``), within the 0.5 ns of the
+                           budgets. The bottom row, aimed halfway through 13
+                           delay buffers, arrives level with the partitions
+                           after extraction.
+Die-area goals             Met: 1,382,660 um^2 against 1,383,000 um^2 and
+                           6,297,216 um^2 against 6,305,000 um^2 (runs
+                           ``north-pg-signoff-5`` and ``north-top-signoff-5``).
+                           The partition stands at the goal's 292 rows, so a
+                           taller partition needs a new goal.
 Release run                The sign-off's release run has not been made for
                            either level.
 Spine coupling             Not extracted, as in release 1.0 (Implementation
