@@ -245,16 +245,23 @@ signoff-function:
 	signoff run signoff/$(TOP_LEVEL).toml --only lock,design,bench,coverage,mutants \
 	    -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function
 
+# The three builds are checked side by side, each sign-off run on CI_CORES
+# cores, so that CI stays within its 20 minutes on 15 cores. Each build
+# writes into its own folder, and each job's output is kept together.
+CI_CORES ?= 5
+
+ci:
+	$(MAKE) -j 3 --output-sync=recurse ci-north ci-1.1 ci-1.0 SIGNOFF_CORES=$(CI_CORES)
+
+ci-1.1 ci-1.0:
+	$(MAKE) RELEASE=$(@:ci-%=%) test-model signoff-function
+
 # The top is placed against the partition's early abstract from its grid
 # stage, since CI takes the partition no further than placement.
-ci: ci-north
-	$(MAKE) RELEASE=1.1 test-model signoff-function
-	$(MAKE) RELEASE=1.0 test-model signoff-function
-
 ci-north: test-model signoff-function ci-pathgroup
 	$(MAKE) RELEASE=1.2 check-floorplan-londrina early-londrina PG_LEF=$(PG)/pathgroup_early.lef
 
-.PHONY: test-model signoff-function ci ci-north
+.PHONY: test-model signoff-function ci ci-north ci-1.1 ci-1.0
 
 # ---- README picture ------------------------------------------------------------
 # doc/layout.png, doc/layout_dual.png and doc/layout_north.png (releases 1.0,
