@@ -158,6 +158,20 @@ run                      stage reached       WNS        TNS       hold      over
 ``north-top-route-6``    routing, ECO        +0.649     0.000     +0.144    0         0      270,184
 ``north-top-signoff-5``  sign-off (PASS)     +0.591     0.000     +0.120    0         0      270,180
 ``north-checks-4``       own checks (PASS)   +0.230     0.000     +0.014    n/a       0      n/a
+``north-pg-signoff-6``   sign-off (PASS)     +0.232     0.000     +0.068    0         0      499,058
+``north-top-signoff-6``  sign-off (PASS)     +0.591     0.000     +0.120    0         0      270,180
+``north-checks-5``       own checks (cut)    n/a        n/a       n/a       n/a       n/a    n/a
+``release-gds-2``        GDS of 1.0 and 1.1  n/a        n/a       n/a       n/a       n/a    n/a
+``ci-9``                 CI (PASS, 1,233 s)  n/a        n/a       n/a       n/a       n/a    n/a
+``ci-10``                CI (PASS)           n/a        n/a       n/a       n/a       n/a    n/a
+``release-gds-3``        GDS of 1.0 and 1.1  n/a        n/a       n/a       n/a       n/a    n/a
+``north-pg-signoff-7``   sign-off (PASS)     +0.232     0.000     +0.068    0         0      499,058
+``north-top-signoff-7``  sign-off (PASS)     +0.591     0.000     +0.120    0         0      270,180
+``north-checks-6``       own checks (PASS)   +0.230     0.000     +0.014    n/a       0      n/a
+``north-pg-release-1``   release (PASS)      +0.232     0.000     +0.068    0         0      499,058
+``north-top-release-1``  release (PASS)      +0.591     0.000     +0.120    0         0      270,180
+``north-handoff-1``      hand-off            n/a        n/a       n/a       n/a       n/a    n/a
+``ci-11``                CI (PASS, 615 s)    n/a        n/a       n/a       n/a       n/a    n/a
 =======================  ==================  =========  ========  ========  ========  =====  =================
 
 The records are ``trial_synthesis_paths.rst``, ``pathgroup_place_sram_read.rst``,
@@ -166,8 +180,8 @@ The records are ``trial_synthesis_paths.rst``, ``pathgroup_place_sram_read.rst``
 ``upsampler_mutants.rst``, ``clock_spine.rst``, ``outline_signoff.rst``,
 ``release_rebuild.rst``, ``release_1_0.rst``, ``antenna_strict.rst``,
 ``dual_first_pass.rst``, ``dual_closure.rst``, ``release_1_1.rst``,
-``mutants_seed2.rst``, ``north_first_pass.rst``, ``north_partition_margin.rst``
-and ``mutants_north_seed2.rst``; the ``dual-`` runs are
+``mutants_seed2.rst``, ``north_first_pass.rst``, ``north_partition_margin.rst``,
+``mutants_north_seed2.rst`` and ``release_1_2.rst``; the ``dual-`` runs are
 those of the dual-path derivative, in ``build/dual``, and the ``north-`` runs
 those of the north derivative, in ``build/north`` (area: the partition's
 cells, then the top's, both after repair; the trial's are synthesized). Run
@@ -187,7 +201,18 @@ The ``north-`` mutant runs read only the sources, in a separate work tree, and
 (record ``mutants_north_seed2.rst``). Runs ``north-pg-signoff-5``,
 ``north-top-route-6``, ``north-top-signoff-5`` and ``north-checks-4`` are the
 release layouts in the working tree (``north-checks-4`` without the strict
-antenna check of the top). The
+antenna check of the top). Runs ``north-pg-signoff-6`` and
+``north-top-signoff-6`` are ``make signoff`` of commit ``8084fef`` from a
+clean clone, whose own checks (``north-checks-5``) were cut off when the
+machine was shut down, and ``release-gds-2`` the rebuild of releases 1.0 and
+1.1 from a clone of that commit. Run ``ci-9`` is CI alone on the machine at
+commit ``f5b5d2c``, over its 20 minutes, and ``ci-10`` and ``ci-11`` the
+same at commit ``bc692eb``, which checks the three builds side by side.
+Runs ``north-pg-signoff-7``, ``north-top-signoff-7`` and ``north-checks-6``
+are ``make signoff`` of commit ``bc692eb`` from a clean clone, followed by
+``north-pg-release-1``, ``north-top-release-1`` and ``north-handoff-1`` in
+the same clone, and ``release-gds-3`` rebuilt releases 1.0 and 1.1 from a
+second clone of it (record ``release_1_2.rst``). The
 ``dual-top-rows-`` runs tried input regions of 55 to 49 rows against the
 first pass's partition, in separate work trees, and their area is the top's
 cells on global routes. Runs ``pg-signoff-10``, ``top-signoff-10`` and
