@@ -404,8 +404,12 @@ correlation. The figures of this section come from the sign-off of the
 rebuilt partition and of the top built on it (runs ``north-pg-signoff-5``
 and ``north-top-signoff-5``, on the layouts of runs ``north-pg-route-7`` and
 ``north-top-route-6``) and from the project's own checks on both layouts
-(run ``north-checks-4``), unless another run is named. The figures of the
-levels are given in the next table.
+(run ``north-checks-4``), unless another run is named. A clean
+``make signoff`` of the release commit ``bc692eb`` gave every figure again,
+with both GDS equal byte for byte, and the sign-off's release run passed at
+both levels (runs ``north-pg-signoff-7``, ``north-top-signoff-7``,
+``north-checks-6``, ``north-pg-release-1`` and ``north-top-release-1``, Runs,
+Release 1.2). The figures of the levels are given in the next table.
 
 =============================  ==========================  ==========================
 Figure                         ``pathgroup_north``         ``londrina_north``
@@ -533,8 +537,8 @@ Flat timing counts the pin's minimum delay of 0 from the clock of a
 
 Both levels pass DRC, LVS and the antenna check with no error and no waiver,
 and the project's own checks pass on the routed layouts. The strict antenna
-check of the top was last run on the 289-row layout. The figures are given
-in the next table.
+check of the top was run in the clean build of the release (run
+``north-checks-6``). The figures are given in the next table.
 
 ==============  ===================================  ===================================
 Check           ``pathgroup_north``                  ``londrina_north``
@@ -544,9 +548,8 @@ DRC             0 markers, 862 rules                 0 markers, 590 rules
 LVS             81,565 instances, 37,073 nets,       44,683 instances, 20,702 nets,
                 715 ports                            60 ports
 Antenna         0 nets                               0 nets
-Strict antenna  0 markers (``north-checks-4``)       0 markers, partitions merged, on
-                                                     the 289-row layout
-                                                     (``north-checks-3``)
+Strict antenna  0 markers (``north-checks-4``)       0 markers, partitions merged
+                                                     (``north-checks-6``)
 Routing         0 violations, 0 of 37,071 nets       0 violations, 0 of 20,698 nets
                 open                                 open
 Coverage        lines and branches 100 %             lines and branches 100 %
@@ -560,6 +563,23 @@ and 3,016 flops, and the four-state simulation found no control output
 unknown after reset (run ``north-checks-4``). As in section 6, LVS and DRC
 take the SRAMs and the macro as black boxes, and the top takes the partition
 as one, checked at its own level.
+
+The release's run times are given in the next table. Each command ran in a
+clean clone of commit ``bc692eb`` on a machine of 15 cores, with the number
+of cores given (Runs, Release 1.2).
+
+================================================================  =========  ==========================
+Command                                                           Time       Run
+================================================================  =========  ==========================
+``make signoff`` (both levels, sign-offs, own checks; 8 cores)    5,403 s    ``north-pg-signoff-7``,
+                                                                             ``north-top-signoff-7``,
+                                                                             ``north-checks-6``
+``signoff run signoff/pathgroup_north.toml --release -j 7``       935 s      ``north-pg-release-1``
+``signoff run signoff/londrina_north.toml --release -j 7``        764 s      ``north-top-release-1``
+``make handoff``                                                  82 s       ``north-handoff-1``
+``make RELEASE=1.0`` and ``RELEASE=1.1`` to GDS (7 cores)         439 s      ``release-gds-3``
+``HOME= bash .ci/run`` (``make ci``), alone                       615 s      ``ci-11``
+================================================================  =========  ==========================
 
 10.6 Open items
 ---------------
@@ -595,18 +615,22 @@ Die-area goals                 Met at both levels (runs ``north-pg-signoff-5`` a
                                ``north-top-signoff-5``). The partition stands at the
                                goal's 292 rows with 340 um^2 to spare, so a taller
                                partition needs a new goal.
-Strict antenna of the top      Last run on the 289-row layout (run
-                               ``north-checks-3``), not yet on the current one.
-Release run                    Not made for either level.
+Density, extra rules           The release runs left out density and the kit's extra
+                               DRC rules, as the sign-off does at a release of over
+                               10,000 cells (runs ``north-pg-release-1`` and
+                               ``north-top-release-1``).
 Equivalence with the RTL       486 of 9,227 compare points of the partition and 269 of
                                6,294 of the top rest on 20,000 random cycles, not on a
                                proof (runs ``north-pg-signoff-5``,
                                ``north-top-signoff-5``).
-Second draw of mutants         Recorded for release 1.1 only, whose top caught 25 of
-                               30 against 85 %. Four of its five survivors lie in the
-                               resampler and the interpolator, which this build
-                               shares, and two of those are proved equivalent (Runs,
-                               Second draw of mutants at two paths).
+Second draw of mutants         The top catches 25 of 30 against the bar of 85 % (run
+                               ``north-top-mutants-3``), and the partition passes
+                               both bars (run ``north-pg-mutants-3``). The five
+                               survivors at the top are release 1.1's five. Two are
+                               proved equivalent, three are argued equivalent from
+                               the RTL and the specification, not proved, and the
+                               sign-off's own proof gives no answer on any (Runs,
+                               Second draw of mutants at the north levels).
 Trajectory memory port         At two paths the meetings of both paths on the port
                                depend on the RTL's slot timing, which the testbench
                                sees only through the outputs.

@@ -530,7 +530,10 @@ margin and extraction correlation). The figures of this section come from
 the sign-off of that partition and of the top built on it (runs
 ``north-pg-signoff-5`` and ``north-top-signoff-5``) and from the project's
 own checks on both layouts (run ``north-checks-4``), unless another run is
-named.
+named. A clean ``make signoff`` of the release commit ``bc692eb`` gave the
+same figures and GDS (runs ``north-pg-signoff-7``, ``north-top-signoff-7`` and
+``north-checks-6``), and the hand-off of release 1.2 was built in that clone
+(run ``north-handoff-1``).
 
 9.1 Builds
 ----------
@@ -843,8 +846,6 @@ Die-area goals             Met: 1,382,660 um^2 against 1,383,000 um^2 and
                            ``north-pg-signoff-5`` and ``north-top-signoff-5``).
                            The partition stands at the goal's 292 rows, so a
                            taller partition needs a new goal.
-Release run                The sign-off's release run has not been made for
-                           either level.
 Spine coupling             Not extracted, as in release 1.0 (Implementation
                            Report, section 8).
 Density, extra rules       Density was not checked at either level, and the
