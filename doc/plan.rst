@@ -13,18 +13,40 @@ complex sample (12-bit I and Q), one byte of a configuration packet stream, a
 packet-start flag and a valid bit.
 
 The channel resamples the sample stream in time to emulate Doppler, passes it
-through four independently delayed and faded propagation paths, sums the paths
-and drives the DAC serializer macro at the top edge with 14-bit I and Q. The
-four paths are one per partition (``PATHS = 1``), the size that trial
-synthesis selected (section 6.4). Throughput is one complex sample per cycle.
-Each path's complex tap is interpolated from a coarse fading trajectory and is
-updated every four samples.
+through eight independently delayed and faded propagation paths, sums the
+paths and drives the DAC serializer macro at the top edge with 14-bit I and
+Q. Four partitions serve two paths each (``PATHS = 2``) and hold the 16 SRAMs
+of the memory list (section 13.1). The top's logic stands in the north region
+beside the macro, and every lane passes through the partitions without a
+register, so each lane is one clock hop from end to end (section 14).
+Throughput is one complex sample per cycle. Each path's complex tap is
+interpolated from a coarse fading trajectory and is updated every four
+samples.
 
 The resampler emits exactly one sample every cycle, so samples and cycles are
 the same thing downstream of it. The programmed path delay is therefore
 absolute, and the latency from the input pins to the macro's data pins is a
 fixed 19 cycles plus the path's programmed delay D at every ratio
-(section 3).
+(section 14.4).
+
+This is release 1.2, the default build. Sections 2 to 12 specify release 1.0,
+on which the later releases are built, and sections 13 and 14 give what each
+later release changes. In the strip of releases 1.0 and 1.1 most of the top's
+logic stands in the input region at the bottom edge and every partition
+registers the lanes that cross it. The releases are compared in the next
+table, and ``make RELEASE=1.0`` or ``make RELEASE=1.1`` builds an earlier one.
+Release 1.3 adds the CLEAR packet (section 14.10).
+
+=======  =====  ======================  =====================  =======  ========
+Release  Paths  Arrangement             Sign-off levels        Latency  Sections
+=======  =====  ======================  =====================  =======  ========
+1.0      4      Strip, one path per     ``pathgroup``,         19 + D   2 to 12
+                partition               ``londrina``
+1.1      8      Strip, two paths per    ``pathgroup_dual``,    20 + D   13
+                partition               ``londrina_dual``
+1.2      8      North, two paths per    ``pathgroup_north``,   19 + D   14
+                partition               ``londrina_north``
+=======  =====  ======================  =====================  =======  ========
 
 The names in the next table are used by the sign-off limits and are kept in
 the RTL, the constraints and the layout.
@@ -32,14 +54,16 @@ the RTL, the constraints and the layout.
 ==============================  ===============================================
 Item                            Name
 ==============================  ===============================================
-Top level                       ``londrina``
-Partition                       ``pathgroup``, instances ``u_pg0`` (bottom) to
-                                ``u_pg3`` (top)
-DAC serializer black box        cell ``dacser``, instance ``u_dac``
+Top level                       Module ``londrina``, sign-off level
+                                ``londrina_north``
+Partition                       Module ``pathgroup``, sign-off level
+                                ``pathgroup_north``, instances ``u_pg0``
+                                (bottom) to ``u_pg3`` (top)
+DAC serializer black box        Cell ``dacser``, instance ``u_dac``
 Clock (port and SDC clock)      ``clk``
 Modes                           ``func`` (main), ``shift``
 Reset                           ``rst_n``, active low
-Paths per partition             parameter ``PATHS``, built with 1
+Paths per partition             Parameter ``PATHS``, built with 2
 ==============================  ===============================================
 
 
