@@ -2,17 +2,26 @@ Release 1.1
 ===========
 
 Release 1.1 is the dual-path derivative, the channel at two paths per
-partition (``make PATHS=2``). Commit ``515ae49`` was cloned into an empty
-folder with an empty build folder, and ``make PATHS=2 signoff`` was run once,
-then ``make PATHS=2 handoff`` and the sign-off's release run of each level.
-The runs and their verdicts are given in the next table.
+partition with registered lanes and the top's logic below the partitions. The
+path sum is split into two registered halves above four terms, and the RTL
+was frozen at commit ``3aba3b4``. Its levels are ``pathgroup_dual`` and
+``londrina_dual``, built into ``build/dual``, and it is specified in the
+specification, section 13, and the Interface Specification, section 11.
+
+Commit ``515ae49`` was cloned into an empty folder with an empty build
+folder, and ``make PATHS=2 signoff`` was run once (``make RELEASE=1.1
+signoff`` since release 1.2), then ``make PATHS=2 handoff
+HANDOFF_RUNS="pathgroup=dual-pg-signoff-7 londrina=dual-top-signoff-5"`` and
+the sign-off's release run of each level. The runs and their verdicts are
+given in the next table.
 
 ========================  ===========================================  ===============  =========
 Run                       Command                                      Verdict          Time
 ========================  ===========================================  ===============  =========
-``dual-pg-signoff-7``     ``make PATHS=2 signoff``, partition's        SIGNOFF PASS     (in total)
-                          sign-off
-``dual-top-signoff-5``    ``make PATHS=2 signoff``, top's sign-off     SIGNOFF PASS     (in total)
+``dual-pg-signoff-7``     ``make PATHS=2 signoff``, partition's        SIGNOFF PASS,    (in total)
+                          sign-off                                     29 checks
+``dual-top-signoff-5``    ``make PATHS=2 signoff``, top's sign-off     SIGNOFF PASS,    (in total)
+                                                                       30 checks
 ``dual-checks-5``         ``make PATHS=2 signoff``, own checks         all PASS but     (in total)
                                                                        the top's
                                                                        utilization
@@ -26,6 +35,8 @@ Run                       Command                                      Verdict  
                           --release``                                  release bars
 ``ci-5``                  ``HOME= bash .ci/run`` in a second clean     PASS             1,027 s
                           clone, of commit ``4ca73d0``
+``ci-7``                  the same at commit ``f00923d``, with the     PASS             1,019 s
+                          bench cases added after the release
 ========================  ===========================================  ===============  =========
 
 The make ran beside release 1.0's clean build and, for its last half hour,
@@ -66,10 +77,58 @@ both levels at three corners, and both levels' constraints by mode and
 corner with the partition's port budgets, with a manifest of checksums, the
 commit and the runs (excerpt ``excerpts/handoff_manifest_dual.txt``).
 
-Release 1.1 is therefore signed off at both levels by the sign-off command,
-and its own checks pass except the top's utilization, 48.8 % of its free area
-against 50 %, which stays open with its cause (specification, section 13.4).
-It is not signed off in full.
+Both sign-offs met their die-area goals. The figures of this build against
+the targets are given in the next table, from runs ``dual-pg-signoff-7``,
+``dual-top-signoff-5`` and ``dual-checks-5`` (triples are the partition's, the
+top's and flat timing's).
+
+==========================  ===================================================
+Target                      Release 1.1
+==========================  ===================================================
+Setup, slow corner          +0.311, +0.252, +0.252 ns
+Hold, fast corner           +0.054, +0.056, +0.093 ns
+Scan shift at 25 MHz        flat setup +6.502 ns, four chains of 3,153 and
+                            3,154 flops flushed
+DAC data pins               setup +3.198 ns, hold +0.140 ns
+Partition clock pins        0.028 ns apart (slow), 0.021 ns (fast)
+Input delay on the link     3.3 ns in the constraints, met
+Latency less the delay      20 cycles, exactly at the bound
+Throughput                  1000 samples per 1000 cycles
+Size                        134,690 logic cells (4 x 30,221 + 13,806)
+SRAM macros                 16
+Outline                     1,244.16 x 4,978.26 um, 4.00:1
+Die-area goals              1,368,551 um2 (<= 1,383,000) and 6,193,752 um2
+                            (<= 6,245,000)
+Utilization                 partition 53.5 %, top 48.8 % (open)
+Channels                    15 um, no cells
+Static IR drop              partition 0.05 %, top 0.97 %, DAC pins 9.87 and
+                            11.67 mV
+DAC supply straps           at most 7.25 mA per strap, 2.51 mA per cut
+DRC, LVS, antennas          0 at both levels, strict antenna check 0 markers
+Coverage, mutants           lines and branches 100 %, mutants 100 % at both
+                            levels
+==========================  ===================================================
+
+Equivalence with the RTL rests on random cycles for 488 of 9,781 compare
+points in the partition and 269 of 5,270 in the top.
+
+Release 1.1 is therefore signed off at both levels by the sign-off command.
+It closes timing at both levels and flat, in both modes at both corners, with
+the DAC macro's data pins and the partition clock pins, both outlines with
+their die-area goals, the partition's utilization, IR, EM at the macro's
+straps, DRC, LVS and antennas, coverage and the mutant bars, latency and
+throughput, the 16 SRAMs of the memory list and the hand-off views. Its own
+checks pass except the top's utilization, 48.8 % of its free area against
+50 %, which stays open in ``signoff/pending`` with its cause (specification,
+section 13.4, design review row D1). It is not signed off in full.
+
+Since the first pass every memory view comes from the kit, because the
+platform's copy of the 256x64 Liberty views states a capacitance limit of
+6.4e-14 pF on the read-data pins, under which the repairs sized no driver
+behind them. The partition then signed off at +0.311 ns, not +0.009 ns. The
+partition repairs setup with a 0.20 ns margin for the sign-off's extraction,
+both levels get a timing repair on the routed database, and the top's input
+region is packed from 59 to 49 rows (record ``dual_closure.rst``).
 
 Release 1.0 after release 1.1
 -----------------------------
