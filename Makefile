@@ -7,28 +7,35 @@ SHELL        := /bin/bash
 .SHELLFLAGS  := -o pipefail -c
 
 # ---- build setting -------------------------------------------------------------
-# RELEASE selects the build. The default, release 1.2, is the north
-# derivative: two paths per partition, partitions that pass every lane through
-# without a register, and the top beside the DAC macro. It takes its own
-# partition and top modules, since a hardened block is instantiated without
-# parameters. Release 1.0 is the channel at one path per partition, and
-# release 1.1 the dual-path strip; each builds into a folder of its own, with
-# its own sign-off levels and floorplan settings. Both dual-path builds repair
-# setup in the partition with a margin for the sign-off's extraction and run a
-# timing repair on the routed database of both levels.
+# RELEASE selects the build. Release 1.2 is the north derivative: two paths
+# per partition, partitions that pass every lane through without a register,
+# and the top beside the DAC macro. It takes its own partition and top
+# modules, since a hardened block is instantiated without parameters. The
+# default, release 1.3, adds the CLEAR packet as a functional ECO on release
+# 1.2's routed top: make builds release 1.2's database in build/north, applies
+# the patches in eco/ to a copy of the sources and runs the ECO stage on that
+# database in build/north_eco. The partition is release 1.2's. Release 1.0 is
+# the channel at one path per partition, and release 1.1 the dual-path strip;
+# each builds into a folder of its own, with its own sign-off levels and
+# floorplan settings. The dual-path builds repair setup in the partition with
+# a margin for the sign-off's extraction and run a timing repair on the routed
+# database of both levels.
 #
-#   make                  release 1.2   build/north   pathgroup_north, londrina_north
-#   make RELEASE=1.1      release 1.1   build/dual    pathgroup_dual,  londrina_dual
-#   make RELEASE=1.0      release 1.0   build         pathgroup,       londrina
-RELEASE      ?= 1.2
+#   make                  release 1.3   build/north_eco   pathgroup_north, londrina_north_eco
+#   make RELEASE=1.2      release 1.2   build/north       pathgroup_north, londrina_north
+#   make RELEASE=1.1      release 1.1   build/dual        pathgroup_dual,  londrina_dual
+#   make RELEASE=1.0      release 1.0   build             pathgroup,       londrina
+RELEASE      ?= 1.3
 PATHS_1.0    := 1
 PATHS_1.1    := 2
 PATHS_1.2    := 2
+PATHS_1.3    := 2
 FLOORPLAN_1.0 := strip
 FLOORPLAN_1.1 := strip
 FLOORPLAN_1.2 := north
+FLOORPLAN_1.3 := north
 ifeq ($(PATHS_$(RELEASE)),)
-$(error RELEASE=$(RELEASE): the releases are 1.0, 1.1 and 1.2)
+$(error RELEASE=$(RELEASE): the releases are 1.0, 1.1, 1.2 and 1.3)
 endif
 
 # PATHS and FLOORPLAN on the command line keep the meaning that they had
@@ -95,6 +102,23 @@ endif
 PG_LEVEL     := pathgroup$(LEVEL_SUFFIX)
 TOP_LEVEL    := londrina$(LEVEL_SUFFIX)
 
+# Release 1.3 keeps release 1.2's partition and routed top in BASE and builds
+# its own top in BUILD. PATHS or FLOORPLAN on the command line build without
+# the ECO, as before release 1.3.
+BASE         := $(BUILD)
+ECO_CLEAR    := 0
+ifeq ($(RELEASE)$(BUILD)$(origin PATHS),1.3build/northfile)
+ECO_CLEAR    := 1
+BUILD        := build/north_eco
+LEVEL_SUFFIX := _north_eco
+TOP_LEVEL    := londrina_north_eco
+TOP_RTL       = $(addprefix $(BUILD)/src/,$(PACKAGE) rtl/common/rst_sync.sv rtl/common/sync2.sv \
+                $(sort $(filter-out $(TOP_REPLACED),$(wildcard rtl/top/*.sv)) $(TOP_MODULES))) \
+                $(TOP)/pathgroup_blackbox.sv
+MODEL_ROOT   := $(BUILD)/src
+endif
+MODEL_ROOT   ?= .
+
 # ---- kit views ---------------------------------------------------------------
 export PLATFORM_DIR    := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR               := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -114,7 +138,7 @@ export MACRO_LIBS_SLOW := $(foreach m,$(SRAMS),$(call sram_view,$(m),lib,_slow_1
 export SIGNOFF_SDC_DIR := /opt/signoff
 
 # ---- partition pathgroup -----------------------------------------------------
-PG            := $(BUILD)/pathgroup
+PG            := $(BASE)/pathgroup
 PG_RTL        ?= $(patsubst rtl/common/londrina_pkg.sv,$(PACKAGE),$(sort $(wildcard rtl/common/*.sv))) \
                  $(patsubst rtl/pathgroup/pathgroup.sv,$(PG_MODULE),$(sort $(wildcard rtl/pathgroup/*.sv)))
 PG_SDC        ?= constraints/pathgroup_func.sdc
@@ -225,6 +249,11 @@ include flow/pathgroup/backend.mk
 # ---- channel top londrina -----------------------------------------------------
 include flow/londrina/londrina.mk
 
+# ---- release 1.3 ---------------------------------------------------------------
+ifeq ($(ECO_CLEAR),1)
+include flow/north_eco/clear.mk
+endif
+
 # ---- own checks ---------------------------------------------------------------
 include flow/checks.mk
 include flow/checks_dac.mk
@@ -238,10 +267,11 @@ include flow/flat_timing.mk
 # releases keep their functional checks.
 SIGNOFF_CORES ?= 8
 
-test-model:
-	LONDRINA_PATHS=$(PATHS) LONDRINA_BUILD=$(if $(filter north,$(FLOORPLAN)),north) python3 -m pytest -q tests/model
+test-model: $(if $(filter 1,$(ECO_CLEAR)),eco-source)
+	cd $(MODEL_ROOT) && LONDRINA_PATHS=$(PATHS) LONDRINA_BUILD=$(if $(filter north,$(FLOORPLAN)),north) \
+	    python3 -m pytest -q -p no:cacheprovider tests/model
 
-signoff-function:
+signoff-function: $(if $(filter 1,$(ECO_CLEAR)),eco-source)
 	signoff run signoff/$(TOP_LEVEL).toml --only lock,design,bench,coverage,mutants \
 	    -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function
 

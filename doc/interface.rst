@@ -28,7 +28,7 @@ Port              Dir   Width  Edge    Function
 ``scan_in``       in    4      bottom  Scan chain inputs
 ``scan_out``      out   4      bottom  Scan chain outputs
 ``st_dac_ready``  out   1      bottom  Synchronized macro ready (section 9)
-``st_error``      out   1      bottom  Sticky error (section 7)
+``st_error``      out   1      bottom  Sticky error (sections 7, 13)
 ``dac_txp``       out   4      top     Macro serial outputs, positive
 ``dac_txn``       out   4      top     Macro serial outputs, negative
 ================  ====  =====  ======  ==========================================
@@ -608,3 +608,115 @@ Input overrun                        t + 3                 t + 5
 Input underrun in output i           c0 + 8 + i            c0 + 10 + i
 Input lost                           already set           already set
 ===================================  ====================  ====================
+
+
+13. Status clear
+================
+
+Release 1.3 is the north build of section 12 with one packet more, ``CLEAR``,
+which clears ``st_error`` without a reset. Sections 1 to 12 hold for it with
+the differences of this section. The ports, the lanes, the partitions and
+every other packet are unchanged.
+
+13.1 Packet
+-----------
+
+``CLEAR`` is given in the next table, in the form of the table of section 4.
+
+======  ==========  ===================  =====================================================
+Type    Name        Payload bytes        Field and legal values
+======  ==========  ===================  =====================================================
+0x8     CLEAR       c (1)                Bit 0 set clears ``st_error``, bit 0 clear does
+                                         nothing, bits 7:1 are ignored. The path field is
+                                         ignored, as for RATIO.
+======  ==========  ===================  =====================================================
+
+The unknown types of section 7 are therefore 0x0 and 0x9 to 0xF. A ``CLEAR``
+is never rejected for its content and writes nothing on the broadcast lane.
+Like any packet, a ``CLEAR`` broken by ``rx_sop`` is dropped with the error
+of section 7, and one cut by reset is lost without an error.
+
+13.2 Clear cycle
+----------------
+
+Let t be the pin cycle of the last byte of a ``CLEAR`` with bit 0 set, and
+K = t + 6 its clear cycle. Each error of sections 7 and 12.4 has a set cycle
+F, the cycle from which it sets ``st_error``, given in the next table with x
+the pin cycle of the byte or word that reveals it, as in section 12.4.
+
+===================================  ======================================
+Error                                Set cycle F
+===================================  ======================================
+Packet errors found by the decoder   x + 6
+COEF while a path of its partition   x + 7, x the last byte of the COEF
+is enabled                           packet
+Input overrun                        x + 5
+Input underrun in output i           c0 + 10 + i
+===================================  ======================================
+
+``st_error`` in cycle c is 1 if an error with F <= c has no clear cycle K
+with F < K <= c after it, and 0 otherwise. An error whose set cycle equals a
+clear cycle is kept, because the error wins at the status register. Without
+such an error, ``st_error`` reads 0 from K. A ``CLEAR`` with bit 0 clear has no
+clear cycle.
+
+In the status registers this is a one-cycle clear pulse that passes as many
+registers as a decoder error and meets the bottom row's status output
+register in cycle K - 1, where its next state is
+``(st_error and not clear) or lane_error``.
+
+13.3 Clear against errors and reset
+-----------------------------------
+
+The outcome of a ``CLEAR`` whose last byte is at the pins in cycle t, with
+bit 0 set, against each error source and reset is given in the next table.
+The rows follow from section 13.2.
+
+================================  ============================================================
+Request                           Outcome
+================================  ============================================================
+Decoder error found at x <= t     Cleared (F <= t + 5). This covers every decoder error
+                                  of a packet that ended before the ``CLEAR``, and a
+                                  header error one cycle before the ``CLEAR``'s header.
+Decoder error found at x >= t + 1 Kept (F >= t + 7). A header with an unknown type in
+                                  t + 1 gives ``st_error`` 0 in t + 6 and 1 from t + 7.
+COEF error of a packet that       Cleared, also while it is in flight: a COEF packet ends
+ended before the ``CLEAR``        by t - 2, so F <= t + 5. With x = t - 2,
+                                  ``st_error`` is 1 in t + 5 and 0 from t + 6.
+COEF error of a packet that       Kept, F >= t + 11.
+ended after it
+Overrun at x <= t                 Cleared (F <= t + 5).
+Overrun at x = t + 1              Kept: F = K, and the error wins, so ``st_error`` does not
+                                  fall.
+Overrun at x >= t + 2             Kept, after ``st_error`` has read 0 from t + 6.
+Underrun of output i              Cleared if c0 + 10 + i <= t + 5, kept otherwise; at
+                                  c0 + 10 + i = t + 6 ``st_error`` does not fall.
+Input lost                        Every output from the loss on is zero-filled with an
+                                  underrun (Channel Specification, section 4), so an error
+                                  is set in every cycle and ``st_error`` stays 1 without a
+                                  break through any ``CLEAR`` until reset.
+Two ``CLEAR`` packets             Each has its clear cycle. A second ``CLEAR`` changes
+                                  nothing if no error was set between the two.
+Reset                             Reset clears ``st_error`` and the clear pulse's
+                                  registers. A ``CLEAR`` whose bytes or pulse are cut by
+                                  reset is lost, and ``st_error`` reads 0 after reset
+                                  until an error is set.
+First accepted word after reset   A ``CLEAR`` whose header is the word at R0 + 4 is decoded
+                                  as in any other cycle, and ``st_error``, already 0, stays
+                                  0. A header in R0 to R0 + 3 is dropped with its word,
+                                  and the payload byte that follows is idle.
+================================  ============================================================
+
+13.4 Status outputs
+-------------------
+
+The meaning of ``st_error`` in section 10 becomes the one given in the next
+table.
+
+================  ============================================================
+Output            Meaning
+================  ============================================================
+``st_error``      Sticky OR of every error of section 7 at both levels, set
+                  from the cycle given in section 12.4 and cleared by reset
+                  or by a ``CLEAR`` with bit 0 set (section 13.2).
+================  ============================================================
