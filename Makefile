@@ -3,6 +3,8 @@
 # ---------------------------------------------------------------------------
 include tools/tools.mk
 
+.DEFAULT_GOAL := all
+
 SHELL        := /bin/bash
 .SHELLFLAGS  := -o pipefail -c
 
@@ -115,9 +117,10 @@ TOP_LEVEL    := londrina_north_eco
 TOP_RTL       = $(addprefix $(BUILD)/src/,$(PACKAGE) rtl/common/rst_sync.sv rtl/common/sync2.sv \
                 $(sort $(filter-out $(TOP_REPLACED),$(wildcard rtl/top/*.sv)) $(TOP_MODULES))) \
                 $(TOP)/pathgroup_blackbox.sv
-MODEL_ROOT   := $(BUILD)/src
+SOURCE_ROOT  := $(BUILD)/src
+TOP_ROUTED   := 11_clear
 endif
-MODEL_ROOT   ?= .
+SOURCE_ROOT  ?= .
 
 # ---- kit views ---------------------------------------------------------------
 export PLATFORM_DIR    := $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -259,39 +262,46 @@ include flow/checks.mk
 include flow/checks_dac.mk
 include flow/flat_timing.mk
 
+# ---- default -------------------------------------------------------------------
+# Both levels of the selected release to GDS, with their pictures.
+all: gds-pathgroup gds-londrina
+
+.PHONY: all
+
 # ---- continuous integration --------------------------------------------------
 # The model's own tests and the functional checks of the sign-off at every
-# build, and the north build's partition and top through placement with
-# their floorplan checks, the partition's equivalence proof and the early
-# constraint checks. The north partition is the one placed; the two
-# releases keep their functional checks.
+# release, release 1.3's on its patched sources, and release 1.2's partition
+# and top through placement with their floorplan checks, the partition's
+# equivalence proof and the early constraint checks. Release 1.3's layout
+# starts from release 1.2's routed top, which CI does not build.
 SIGNOFF_CORES ?= 8
 
 test-model: $(if $(filter 1,$(ECO_CLEAR)),eco-source)
-	cd $(MODEL_ROOT) && LONDRINA_PATHS=$(PATHS) LONDRINA_BUILD=$(if $(filter north,$(FLOORPLAN)),north) \
+	cd $(SOURCE_ROOT) && LONDRINA_PATHS=$(PATHS) LONDRINA_BUILD=$(if $(filter north,$(FLOORPLAN)),north) \
 	    python3 -m pytest -q -p no:cacheprovider tests/model
 
 signoff-function: $(if $(filter 1,$(ECO_CLEAR)),eco-source)
 	signoff run signoff/$(TOP_LEVEL).toml --only lock,design,bench,coverage,mutants \
 	    -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function
 
-# The three builds are checked side by side, each sign-off run on CI_CORES
+# The four builds are checked side by side, each sign-off run on CI_CORES
 # cores, so that CI stays within its 20 minutes on 15 cores. Each build
 # writes into its own folder, and each job's output is kept together.
-CI_CORES ?= 5
+CI_CORES ?= 4
 
 ci:
-	$(MAKE) -j 3 --output-sync=recurse ci-north ci-1.1 ci-1.0 SIGNOFF_CORES=$(CI_CORES)
+	$(MAKE) -j 4 --output-sync=recurse ci-north ci-1.3 ci-1.1 ci-1.0 SIGNOFF_CORES=$(CI_CORES)
 
-ci-1.1 ci-1.0:
+ci-1.3 ci-1.1 ci-1.0:
 	$(MAKE) RELEASE=$(@:ci-%=%) test-model signoff-function
 
 # The top is placed against the partition's early abstract from its grid
 # stage, since CI takes the partition no further than placement.
-ci-north: test-model signoff-function ci-pathgroup
+ci-north:
+	$(MAKE) RELEASE=1.2 test-model signoff-function ci-pathgroup
 	$(MAKE) RELEASE=1.2 check-floorplan-londrina early-londrina PG_LEF=$(PG)/pathgroup_early.lef
 
-.PHONY: test-model signoff-function ci ci-north ci-1.1 ci-1.0
+.PHONY: test-model signoff-function ci ci-north ci-1.3 ci-1.1 ci-1.0
 
 # ---- README picture ------------------------------------------------------------
 # doc/layout.png, doc/layout_dual.png and doc/layout_north.png (releases 1.0,
@@ -355,8 +365,10 @@ HANDOFF_LIBS_typ_1p20V_25C    = $(CELL_LIB_TYP) $(MACRO_LIBS_TYP)
 HANDOFF_LIBS_fast_1p32V_m40C  = $(CELL_LIB_FAST) $(MACRO_LIBS_FAST)
 handoff_libs = $(HANDOFF_LIBS_$(2)) $(if $(filter londrina,$(1)),views/dacser/dacser_$(2).lib \
                $(PG)/pathgroup_$(firstword $(subst _, ,$(2))).lib)
-handoff_sdc  = python3 scripts/handoff_sdc.py $(HANDOFF_SDC_$(1))_$(2).sdc --top $(1) --netlist $(BUILD)/$(1)/final.v \
-               --run $(patsubst $(1)=%,%,$(filter $(1)=%,$(HANDOFF_RUNS))) --out $(BUILD)/$(1)/handoff_sdc \
+HANDOFF_DIR_pathgroup         = $(PG)
+HANDOFF_DIR_londrina          = $(TOP)
+handoff_sdc  = python3 scripts/handoff_sdc.py $(HANDOFF_SDC_$(1))_$(2).sdc --top $(1) --netlist $(HANDOFF_DIR_$(1))/final.v \
+               --run $(patsubst $(1)=%,%,$(filter $(1)=%,$(HANDOFF_RUNS))) --out $(BUILD)/handoff_sdc/$(1) \
                $(foreach lef,$(HANDOFF_LEFS_$(1)),--lef $(lef)) $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) \
                $(BUILD)/signoff/$(1)/parasitics/$(corner).spef "$(strip $(call handoff_libs,$(1),$(corner)))")
 
@@ -387,7 +399,7 @@ handoff: gds-londrina gds-pathgroup views-pathgroup
 # constraints by mode and corner, with the partition's port budgets
 	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(call handoff_sdc,$(level),$(mode)) &&)) true
 	$(foreach level,$(HANDOFF_LEVELS),$(call handoff_copy, $(foreach mode,$(HANDOFF_MODES),\
-	    $(HANDOFF_CORNERS:%=$(BUILD)/$(level)/handoff_sdc/$(notdir $(HANDOFF_SDC_$(level)))_$(mode)_%.sdc)), sdc/) &&) true
+	    $(HANDOFF_CORNERS:%=$(BUILD)/handoff_sdc/$(level)/$(notdir $(HANDOFF_SDC_$(level)))_$(mode)_%.sdc)), sdc/) &&) true
 
 	python3 scripts/handoff_manifest.py $(HANDOFF) --sources $(HANDOFF_SOURCES) --runs "$(HANDOFF_RUNS)" \
 	    --levels $(HANDOFF_LEVELS) --signoff $(BUILD)/signoff$(if $(filter feedthrough,$(PG_LANES)), --budgets \

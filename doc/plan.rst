@@ -1012,8 +1012,8 @@ negative. The model's tests show this by enumerating every operand of 18 and
 
 The dual-path derivative is the same RTL built at two paths per partition
 (``PATHS = 2``), so the channel sums eight paths and places the 16 SRAMs of
-the requirements' memory list. Release 1.0 at one path stays the default
-build. The derivative's package sets ``PATHS`` and is the only source that
+the requirements' memory list. Release 1.0 at one path stayed the default
+build until release 1.2. The derivative's package sets ``PATHS`` and is the only source that
 differs, and its results stay in a build folder of their own. The module,
 instance, clock, mode and port names are those of section 1. The sign-off
 levels are named as in the next table.
@@ -1244,9 +1244,10 @@ free area beside the macro, which held few cells in release 1.1 (the
 dual-path derivative of section 13), becomes the north region that holds
 most of the top's cells. The derivative is built at two paths per partition
 with the function, arithmetic, 16 SRAMs, clock, modes and top ports of
-release 1.1. It is release 1.2, the channel's default build: ``make`` builds
-it into ``build/north`` with the sign-off levels of the next table, and
+release 1.1. It is release 1.2: ``make RELEASE=1.2`` builds it into
+``build/north`` with the sign-off levels of the next table, and
 ``make RELEASE=1.1`` and ``make RELEASE=1.0`` build the earlier releases.
+Release 1.3 (section 14.10), the default build, changes its top by an ECO.
 
 ==============================  ==============================================
 Level                           Contents
@@ -1621,3 +1622,109 @@ to ``u_pg3`` without a launching register at the top (run
 (runs ``north-pg-signoff-3`` and ``north-top-signoff-2``). Coverage is judged
 on every run from this freeze on.
 
+
+14.10 Status clear (release 1.3)
+--------------------------------
+
+Release 1.3 adds the ``CLEAR`` packet (Interface Specification, section 13),
+so that a test set can clear ``st_error`` without a reset, which would leave
+the trajectory and coefficient memories undefined (section 6.3). It is built
+as a functional ECO on release 1.2's routed top. Release 1.2's RTL, scripts
+and database stay as they are: ``make`` rebuilds that database in
+``build/north``, copies the sources into ``build/north_eco/src`` and applies
+the patches in ``eco/`` there, synthesizes the patched top and runs the ECO
+stage on release 1.2's routed database. The partition is release 1.2's, and
+its layout, views and sign-off serve release 1.3 unchanged. The sign-off
+level is ``londrina_north_eco``, with the locked limits of ``londrina_north``
+and a frozen table whose start is release 1.2's routed top.
+
+The function changes in three modules, as given in the next table.
+
+=================  ==============================================================
+Module             Change
+=================  ==============================================================
+``pkt_decoder``    Type 0x8 is known, and its path field is not checked. A
+                   completed ``CLEAR`` writes no lane word (``cfg_valid`` stays
+                   low) and raises no range error. A new register,
+                   ``clear_pulse``, is set in the cycle after the last byte of a
+                   ``CLEAR`` with bit 0 set, in the stage of ``error_pulse``.
+``status_source``  A new register, ``lane_clear``, takes ``clear_pulse`` in the
+                   stage of ``lane_error``.
+``status_output``  ``st_error`` takes ``(st_error and not lane_clear) or
+                   lane_error``.
+=================  ==============================================================
+
+A ``CLEAR`` takes the decoder's default branch, as RATIO does, so the lane's
+field registers may take its bytes, but with ``cfg_valid`` low, under which
+no partition reads them. The field registers' next-state logic is then
+unchanged. The clear pulse passes the same two registers as a decoder error
+(``error_pulse``, then ``lane_error``), so that it meets the status output
+register in the cycle in which an error found in the ``CLEAR``'s own last
+byte would (review row E3), and so the ECO adds two registers.
+
+The resampler is unchanged. While the input is lost, every output is
+zero-filled with an underrun (section 4), so the resampler's error pulse is
+high in every cycle of its output stage and ``st_error`` stays high through
+any ``CLEAR`` (review row E1). A term that held the error high on the lost
+state would change no output, so it was left out.
+
+The changed cones follow from the comparison of the patched netlist with the
+routed top's own, register by register. They are given in the next table.
+
+========================================  ===================================
+Item                                      Count
+========================================  ===================================
+Changed registers (``in_packet``,         5
+``parse_error_q``, ``cfg_valid``,
+``error_pulse``, ``st_error``)
+New registers (``clear_pulse``,           2
+``lane_clear``)
+New gates of the changed and new cones    17
+Old gates that only the changed           10
+registers read, removed
+========================================  ===================================
+
+The clear net is the fifth net that crosses the partitions. ``lane_clear``
+drives one ``sg13g2_buf_16`` at the north end of the TopMetal1 corridor over
+the partitions' clock pins, and that buffer drives the two gates of
+``st_error``'s new cone in the bottom row, over the corridor and without a
+cell in a channel, like the reset, scan enable and test mode, whose drivers
+stand at the south end. TopMetal1's spacing of 1.64 um at its pitch of
+2.28 um leaves the track next to the clock spine empty whatever the router
+does, so the clear net is at least one track from the spine. About 4.4 mm of
+TopMetal1 is about 50 ohm and 0.66 pF, which the buffer drives with a slew of
+about 0.27 ns at the slow corner.
+
+Each new register is a scan flop on an existing leaf of the north region's
+tree, the nearest leaf to the register of its pipeline stage that drives
+fewer than eight sinks, since Liberty's fanout limit of 8 holds on the clock
+too. It is stitched into its chain between two flops of that leaf, so its
+scan hops see no skew (review row E2), and takes its reset and scan enable
+from the nearest flops whose nets have room. A chain grows by one flop for
+each new register that it takes, and the tree is otherwise unchanged. An old net
+that the new gates would take past the fanout limit drives them, with as
+many of its nearest old loads as the limit asks, through one new buffer.
+
+The ECO stage places the new cells with every start cell locked, routes the
+changed nets incrementally, then fills and repairs antennas. Timing repair
+runs on the extracted wires and may size or buffer only the new cells and
+nets, which include the two new scan nets. The ECO's goals on the frozen
+check's figures follow from the cones, as given in the next table.
+
+===================  =======  ===================================================
+Figure               Bound    Derivation
+===================  =======  ===================================================
+``cells_added``      26       17 new gates, 2 registers, 1 strip driver, at most 2
+                              fanout buffers and at most 4 hold buffers on the new
+                              scan nets
+``cells_removed``    10       The old gates that only the changed registers read
+``cells_resized``    0        No start cell may change
+``cells_moved``      0        No start cell may move
+``nets_rerouted``    126      Twice the 63 nets whose pins change (the new cones'
+                              nets and inputs, the changed registers' old cones,
+                              the new registers' clock, reset, scan enable and scan
+                              nets), for the neighbours that the router reroutes
+===================  =======  ===================================================
+
+Latency, throughput, outline, pins and die area are those of release 1.2, and
+are measured again on the ECO's layout.

@@ -14,7 +14,7 @@ DAC_MODEL      := views/dacser/dacser_pkg.sv views/dacser/dacser_model.sv
 # simulates a copy with one scan input of chain N tied low, which must fail.
 SCAN_SIM         := $(BUILD)/scan_sim
 SCAN_TOP_NETLIST ?= $(BUILD)/londrina/final.v
-SCAN_BLOCK_DEF   ?= $(BUILD)/pathgroup/final.def
+SCAN_BLOCK_DEF   ?= $(PG)/final.def
 SCAN_BREAK       ?=
 
 scan-shift:
@@ -41,16 +41,17 @@ RESET_TOP      := $(if $(filter north,$(FLOORPLAN)),RESET_X_NORTH)
 RESET_SRAMS    := RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_behavioral_bm_bist_ideal \
                   RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
                   RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
-RESET_FILES    := $(abspath $(RESET_RTL) $(DAC_MODEL)) \
+SOURCE_ROOT    ?= .
+RESET_FILES    := $(abspath $(addprefix $(SOURCE_ROOT)/,$(RESET_RTL)) $(DAC_MODEL)) \
                   $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v \
                   $(foreach sram,$(RESET_SRAMS),$(SRAM_MODELS)/$(sram).v) \
-                  $(abspath tests/reset/reset_x_tb.sv)
+                  $(abspath $(SOURCE_ROOT)/tests/reset/reset_x_tb.sv)
 
 # RESET_X_DEFINE=RESET_X_STATUS_UNRESET keeps the status registers out of
 # reset, which must fail.
 RESET_X_DEFINE ?=
 
-reset-x:
+reset-x: $(if $(filter 1,$(ECO_CLEAR)),eco-source)
 	@mkdir -p $(RESET_SIM)
 	@for file in $(RESET_FILES); do test -f $$file || { echo "missing $$file"; exit 1; }; done
 	@printf '%s\n' $(RESET_FILES) > $(RESET_SIM)/files.f
@@ -68,7 +69,7 @@ ANTENNA_WORK    := $(BUILD)/antenna_strict
 ANTENNA_THREADS ?= 4
 ANTENNA_BAD     ?=
 
-antenna-strict-pathgroup: $(BUILD)/pathgroup/final.gds
+antenna-strict-pathgroup: $(PG)/final.gds
 	python3 scripts/antenna_strict.py --gds $< --top pathgroup --work $(ANTENNA_WORK) --threads $(ANTENNA_THREADS)
 
 antenna-strict-londrina: $(BUILD)/londrina/final.gds

@@ -225,11 +225,22 @@ def main():
     rare = PATTERNS // 64
     for net in sorted(old.drivers):
         key = old.net(net)
-        if key[0] == "gate":
+        if key[0] in ("gate", "reg"):
             value = old_values.net(net)
             ones = bin(value).count("1")
             if rare <= ones <= PATTERNS - rare:
                 by_function[value].append(old.drivers[net])
+
+    # sinks of each old net, antenna diodes aside, against Liberty's fanout
+    # limit of 8
+    fanout = defaultdict(int)
+    for name, (cell, connections) in old.instances.items():
+        if cell == "sg13g2_antennanp":
+            continue
+        outputs = macros.get(cell, OUTPUT_PINS)
+        for pin, net in connections.items():
+            if pin.split("[")[0] not in outputs and net in old.drivers:
+                fanout[old.drivers[net]] += 1
 
     # registers
     changed = []
@@ -277,13 +288,20 @@ def main():
         def distance(driver):
             x, y = origins.get(driver[0], (1 << 40, 1 << 40))
             return abs(x - place[0]) + abs(y - place[1])
-        return min(candidates, key=distance)
+        free = [driver for driver in candidates if fanout[driver] < 8]
+        driver = min(free or candidates, key=distance)
+        if not free:
+            print(f"note: every old source of {driver[0]}/{driver[1]}'s function drives 8 sinks")
+        fanout[driver] += 1
+        return driver
 
     def reference(net, place):
         key = new.net(net)
         if key[0] == "port":
             return ["port", key[1]]
         if key[0] in ("reg", "macro"):
+            if new_values.net(net) in by_function:
+                return ["pin", *nearest(by_function[new_values.net(net)], place)]
             return ["pin", key[1], key[2]]
         if key[0] == "const":
             return ["const", "1" if key[1] in ("1", "sg13g2_tiehi") else "0"]

@@ -78,3 +78,38 @@ reason = "lock-up latches where the top's scan chains cross into and out of the 
 # main rules run in full.
 [decks]
 extra_rules = false
+
+# ---- ECO ----------------------------------------------------------------------
+# The start is release 1.2's routed top, as make rebuilds it. The cells
+# removed are the gates of the old next-state cones that only the changed
+# registers read (_29888_ and _31327_ to _31349_), which the ECO sweeps once
+# their registers take the new cones. The sinks added to the tree are the
+# two new registers, each on an existing leaf of the north region.
+[frozen]
+start  = "build/north/londrina/final.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["_29888_", "_31327_", "_31328_", "_31329_", "_31330_", "_31331_", "_31344_", "_31345_", "_31347_", "_31349_",
+          "u_pkt_decoder.clear_pulse$_DFF_PN0_", "u_status_source.lane_clear$_DFF_PN0_"]
+reason = "the removed cells are the dead gates of the changed registers' old cones; the added sinks are the two new registers of the clear pulse"
+
+# The ECO's own bounds, derived from the changed cones in the Channel
+# Specification, section 14.10.
+[[goal]]
+figure = "cells_added"
+max    = 26
+
+[[goal]]
+figure = "cells_removed"
+max    = 10
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 126

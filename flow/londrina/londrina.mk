@@ -63,6 +63,12 @@ $(TOP)/synth.v: $(TOP)/synth.md5
 	$(call top_stage,synth,RTL_SOURCES="$(TOP_RTL)" $(SYNTH_RUN))
 
 # ---- layout stages -----------------------------------------------------------
+TOP_BACKEND    := $(TOP_SDC) $(TOP_MACRO_LIBS) $(TOP_MACRO_FAST) $(call top_script,corners.tcl) tools/layout_hooks.tcl \
+                  $(TOP_SETTINGS)
+
+# Release 1.3 takes release 1.2's routed top and has no layout stages of its
+# own before the ECO.
+ifneq ($(ECO_CLEAR),1)
 $(TOP)/1_floorplan.md5: $(TOP)/synth.v $(PG_LEF) FORCE
 	$(call stamp,$< $(TOP_SDC) $(TOP_MACRO_LEFS) $(call top_script,floorplan.tcl) $(TOP_SETTINGS),input rows $(TOP_ROWS))
 
@@ -100,8 +106,6 @@ $(TOP)/6_stitch.odb: $(TOP)/6_stitch.md5
 	$(call top_stage,6_stitch,$(TOP_CORES) $(LAYOUT_RUN) $(call top_script,stitch.tcl))
 
 # ---- clock tree and routing --------------------------------------------------
-TOP_BACKEND    := $(TOP_SDC) $(TOP_MACRO_LIBS) $(TOP_MACRO_FAST) $(call top_script,corners.tcl) tools/layout_hooks.tcl \
-                  $(TOP_SETTINGS)
 
 $(TOP)/7_cts.md5: $(TOP)/6_stitch.odb FORCE
 	$(call stamp,$< $(TOP_BACKEND) $(call top_script,cts.tcl))
@@ -137,6 +141,7 @@ $(TOP)/10_eco.odb: $(TOP)/10_eco.md5
 	$(call top_stage,10_eco,$(TOP_CORES) $(LAYOUT_RUN) $(call top_script,eco.tcl))
 else
 TOP_ROUTED     := 9_route
+endif
 endif
 
 # ---- extracted timing by mode ------------------------------------------------
