@@ -114,6 +114,7 @@ ECO_CLEAR    := 1
 BUILD        := build/north_eco
 LEVEL_SUFFIX := _north_eco
 TOP_LEVEL    := londrina_north_eco
+TOP_LIMITS   := signoff/londrina_north.limits.toml
 TOP_RTL       = $(addprefix $(BUILD)/src/,$(PACKAGE) rtl/common/rst_sync.sv rtl/common/sync2.sv \
                 $(sort $(filter-out $(TOP_REPLACED),$(wildcard rtl/top/*.sv)) $(TOP_MODULES))) \
                 $(TOP)/pathgroup_blackbox.sv
@@ -330,6 +331,9 @@ signoff: signoff-pathgroup
 # the runs that made them are named:
 #   make handoff HANDOFF_RUNS="pathgroup=north-pg-signoff-4 londrina=north-top-signoff-4"
 HANDOFF         := $(BUILD)/handoff
+# Release 1.3's views are compared with release 1.2's hand-off, whose
+# manifest is kept in runs/.
+HANDOFF_REFERENCE := runs/excerpts/handoff_manifest_north.txt
 HANDOFF_SOURCES := $(BUILD)/handoff_sources.txt
 HANDOFF_LEVELS  := pathgroup londrina
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -403,6 +407,6 @@ handoff: gds-londrina gds-pathgroup views-pathgroup
 
 	python3 scripts/handoff_manifest.py $(HANDOFF) --sources $(HANDOFF_SOURCES) --runs "$(HANDOFF_RUNS)" \
 	    --levels $(HANDOFF_LEVELS) --signoff $(BUILD)/signoff$(if $(filter feedthrough,$(PG_LANES)), --budgets \
-	    'sdc/$(notdir $(HANDOFF_SDC_pathgroup))_*.sdc')
+	    'sdc/$(notdir $(HANDOFF_SDC_pathgroup))_*.sdc') $(if $(filter 1,$(ECO_CLEAR)),--reference $(HANDOFF_REFERENCE))
 
 .PHONY: signoff handoff

@@ -318,3 +318,47 @@ region's area equation, the pin counts on the partition's edges (387 on the
 top edge and 322 on the bottom edge, in the 434.88 um east column), the
 one-hop lanes of 3.4 and 4.5 mm at about 2.2 ns against 7.05 ns, and the
 spine's skew across one channel.
+
+
+6. Status clear (release 1.3)
+=============================
+
+Release 1.3 adds the ``CLEAR`` packet as a functional ECO on release 1.2's
+routed top (Channel Specification, section 14.10, and Interface
+Specification, section 13). Its design was checked in the same way before
+its RTL, by working the clear pulse, the status register's next state and
+the ECO's repair rule through concrete cases. The findings that could be
+shown are listed in the next table.
+
+====  ========================================  ========  ========================================  ============================
+ID    Failing case                              Severity  Fix or resolution                         Covered by
+====  ========================================  ========  ========================================  ============================
+E1    A clear while the input is lost was       minor     While the input is lost every output is   bench case ``clear_input_lost``:
+      said to let ``st_error`` rise again.                zero-filled with an underrun, so the      ``st_error`` high in every
+      The lane's error bit is 1 in every                  lane's error bit is 1 in every cycle      cycle after the loss, through
+      cycle while the input is lost, so the               and ``st_error`` stays high without a     the ``CLEAR`` (run
+      next state ``(1 and not clear) or 1``               break through any ``CLEAR`` (Interface    ``eco-top-signoff-1``)
+      is 1 in every cycle, and a case written             Specification, section 13.3). No RTL
+      to "rises again" would fail against                 change is needed in the resampler.
+      correct RTL.
+E2    The new flop's scan hops could miss       moderate  Each new register goes between two flops  ``londrina_north_eco`` hold in
+      hold: stitched between flops of other               of one clock leaf, and the repair may     ``shift`` at the fast corner,
+      leaves, a hop with a leaf 0.05 ns later             buffer the two new scan nets (Channel     flat hold in ``shift`` and
+      than its source fails hold at the fast              Specification, section 14.10).            the scan shift simulation
+      corner, and the repair rule allowed no                                                        through the longer chain (runs
+      buffer outside the copied cones.                                                              ``eco-top-signoff-1`` and
+                                                                                                    ``eco-checks-1``)
+E3    If the clear pulse passed two registers   minor     The clear passes the same two registers   bench cases ``clear_decoder``
+      more than a decoder error, a header                 as a decoder error and meets the status   (errors one cycle before and
+      with an unknown type one cycle after the            register with an error found in the       after the last byte) and
+      ``CLEAR`` would reach the status                    ``CLEAR``'s own last byte; the error      ``clear_coef`` (a COEF error
+      register before the clear and be erased.            wins (Interface Specification, section    in flight) (run
+                                                          13.2).                                    ``eco-top-signoff-1``)
+====  ========================================  ========  ========================================  ============================
+
+The check found sound the setup of the clear net over about 4,435 um of
+TopMetal1, its hold with the launch at the corridor's north end, its coupling
+to the spine at one track's spacing, the clear path at 40 ns in ``shift``,
+the frozen items with the added sinks listed, the area and IR drop of a few
+cells, and a ``CLEAR`` with bit 0 clear, broken by ``rx_sop``, cut by reset
+and in the first cycle after reset.

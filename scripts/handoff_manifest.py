@@ -202,10 +202,42 @@ def write_manifest(args):
             "",
             *table(["file", "flow constraints", "corner", "run"], budgets),
         ]
+    if args.reference:
+        lines += ["", *reference_table(args.reference, file_rows)]
     if notes:
         lines += ["", "Notes", "", *notes]
     (Path(args.folder) / "MANIFEST.txt").write_text("\n".join(lines) + "\n")
     return file_rows
+
+
+def reference_table(path, file_rows):
+    """Each file against the same file of an earlier hand-off's manifest."""
+    earlier = {}
+    text = Path(path).read_text()
+    for line in text.splitlines():
+        fields = line.split()
+        if len(fields) >= 3 and re.fullmatch(r"[0-9a-f]{64}", fields[2]):
+            earlier[fields[0]] = fields[2]
+    if not earlier:
+        raise Failure(f"{path} lists no file with its SHA-256")
+    checkout_line = re.search(r"^Checkout\s+(\S+)", text, re.MULTILINE)
+    rows = []
+    for row in file_rows:
+        name, digest = row[0], row[2]
+        if name not in earlier:
+            rows.append([name, "new"])
+        else:
+            rows.append([name, "equal" if earlier[name] == digest else "differs"])
+    for name in sorted(set(earlier) - {row[0] for row in file_rows}):
+        rows.append([name, "gone"])
+    return [
+        "Against the earlier hand-off",
+        "",
+        f"Each file's SHA-256 against the manifest {path}"
+        + (f" (checkout {checkout_line.group(1)[:7]})." if checkout_line else "."),
+        "",
+        *table(["file", "earlier hand-off"], rows),
+    ]
 
 
 def main():
@@ -217,6 +249,7 @@ def main():
     parser.add_argument("--signoff", required=True, help="the sign-off's output folder")
     parser.add_argument("--budgets", action="append", default=[], metavar="PATTERN",
                         help="hand-off names of the partition's constraints that carry its port budgets")
+    parser.add_argument("--reference", help="an earlier hand-off's manifest, to compare each file with")
     args = parser.parse_args()
 
     try:

@@ -11,6 +11,7 @@ TOP_FLOW       := flow/londrina
 TOP_VARIANT    ?=
 top_script      = $(firstword $(wildcard $(if $(TOP_VARIANT),$(TOP_VARIANT)/$(1))) $(TOP_FLOW)/$(1))
 TOP_SDC        ?= constraints/londrina_func.sdc
+TOP_LIMITS     ?= signoff/$(TOP_LEVEL).limits.toml
 TOP_RTL        ?= $(PACKAGE) rtl/common/rst_sync.sv rtl/common/sync2.sv \
                   $(sort $(filter-out $(TOP_REPLACED),$(wildcard rtl/top/*.sv)) $(TOP_MODULES)) \
                   $(TOP)/pathgroup_blackbox.sv
@@ -200,12 +201,12 @@ picture-londrina:   $(TOP)/placed.png
 check-floorplan-londrina: $(TOP)/6_stitch.odb
 	python3 scripts/check_top_floorplan.py --stage placed $(TOP)/6_stitch.def --settings $(TOP_FLOW)/settings.tcl \
 	    --floorplan $(FLOORPLAN) \
-	    --limits signoff/$(TOP_LEVEL).limits.toml $(foreach lef,$(CELL_LEF) $(TOP_MACRO_LEFS),--lef $(lef))
+	    --limits $(TOP_LIMITS) $(foreach lef,$(CELL_LEF) $(TOP_MACRO_LEFS),--lef $(lef))
 
 check-floorplan-londrina-routed: $(TOP)/final.def $(TOP)/$(TOP_ROUTED).odb
 	python3 scripts/check_top_floorplan.py --stage routed $(TOP)/final.def --settings $(TOP_FLOW)/settings.tcl \
 	    --floorplan $(FLOORPLAN) \
-	    --limits signoff/$(TOP_LEVEL).limits.toml $(foreach lef,$(CELL_LEF) $(TOP_MACRO_LEFS),--lef $(lef))
+	    --limits $(TOP_LIMITS) $(foreach lef,$(CELL_LEF) $(TOP_MACRO_LEFS),--lef $(lef))
 
 early-londrina: $(TOP)/6_stitch.odb
 	signoff run signoff/$(TOP_LEVEL).toml --early $(TOP)/6_stitch.def

@@ -66,3 +66,15 @@ eco-londrina: $(TOP)/11_clear.odb
 
 # The patched sources come first.
 $(TOP)/synth.md5: $(ECO_SRC)/patched
+
+# ---- pictures -----------------------------------------------------------------------
+# The added cells and the clear net over the whole strip, and the north
+# region's changes, for the ECO's record.
+$(TOP)/eco_strip.png $(TOP)/eco_north.png &: $(TOP)/final.def $(TOP)/11_clear.odb flow/north_eco/picture.tcl
+	$(call top_stage,eco_picture,DEF_FILE=$(TOP)/final.def CHANGES=$(TOP)/reports/11_clear_changes.rpt \
+	    IMAGE_FILE=$(TOP)/eco_strip.png DETAIL_FILE=$(TOP)/eco_north.png QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -exit flow/north_eco/picture.tcl)
+
+eco-picture: $(TOP)/eco_strip.png $(TOP)/eco_north.png
+
+.PHONY: eco-picture

@@ -30,6 +30,23 @@ set db    [ord::get_db]
 set dbu   [$block getDefUnits]
 source $::env(ECO_PATCH)
 
+# ---- start slack ---------------------------------------------------------------
+# The setup slack at each old pin that the new gates will load, so that the
+# repair can tell which old paths the new loads slowed.
+proc sta_pin {inst pin} {
+  return [get_pins [string map {[ \\[ ] \\]} $inst]/$pin]
+}
+
+set start_slack [dict create]
+foreach entry $eco_gates {
+  foreach input [lindex $entry 2] {
+    lassign [lindex $input 1] kind inst pin
+    if {$kind eq "pin" && [$block findInst $inst] ne "NULL"} {
+      dict set start_slack $inst/$pin [list $inst $pin [get_property [sta_pin $inst $pin] slack_max]]
+    }
+  }
+}
+
 # ---- start ---------------------------------------------------------------------
 # Every cell of the start keeps its master and place unless the patch removes
 # it; the comparison at the end lists what changed.
@@ -487,11 +504,41 @@ report_stage clear_routed
 
 # ---- repair ------------------------------------------------------------------------
 # On the extracted wires, with the margins of the routed top's own repair.
-# Only the new cells and nets may be sized or buffered, together with the
+# An old pin whose setup slack the new loads cut by more than 20 ps, to
+# under 1 ns, drives them through a buffer beside it, so that its old paths
+# see one small load. The slack at a pin is that of its worst path, which may
+# be a new one, so a pin well above 1 ns needs nothing.
+# Then only the new cells and nets may be sized or buffered, together with the
 # new scan nets: everything else is held, and released again after it.
 set routed_state [snapshot]
 remove_fillers
 global_route -start_incremental
+dict for {key value} $start_slack {
+  lassign $value inst pin before_slack
+  set after_slack [get_property [sta_pin $inst $pin] slack_max]
+  if {$before_slack - $after_slack <= 0.020 || $after_slack >= 1.0} {
+    continue
+  }
+  set driver [$block findInst $inst]
+  set loads {}
+  foreach iterm [sinks [[$driver findITerm $pin] getNet]] {
+    if {[lsearch -exact $new_insts [$iterm getInst]] >= 0} {
+      lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  if {![llength $loads]} {
+    continue
+  }
+  lassign [$driver getLocation] x y
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $loads \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name eco_clear_isolate -net_name eco_clear_isolate]
+  set buffer [$block findInst [get_full_name $buffer]]
+  lappend new_insts $buffer
+  dict set new_nets [[[$buffer findITerm X] getNet] getName] [[$buffer findITerm X] getNet]
+  puts [format "eco: %s/%s lost %.3f ns to the new loads (%.3f ns), which %s takes" \
+    $inst $pin [expr {$before_slack - $after_slack}] $after_slack [$buffer getName]]
+}
 set held_insts {}
 foreach inst [$block getInsts] {
   if {[lsearch -exact $new_insts $inst] < 0 && ![$inst isDoNotTouch]} {
