@@ -1701,21 +1701,24 @@ fewer than eight sinks, since Liberty's fanout limit of 8 holds on the clock
 too. It is stitched into its chain between two flops of that leaf, so its
 scan hops see no skew (review row E2), and takes its reset and scan enable
 from the nearest flops whose nets have room. A chain grows by one flop for
-each new register that it takes, and the tree is otherwise unchanged. An old net
-that the new gates would take past the fanout limit drives them, with as
+each new register that it takes, and the tree is otherwise unchanged. An old
+net that the new gates would take past the fanout limit drives them, with as
 many of its nearest old loads as the limit asks, through one new buffer.
 
 The ECO stage places the new cells with every start cell locked, routes the
 changed nets incrementally, then fills and repairs antennas. Timing repair
-runs on the extracted wires and may size or buffer only the new cells and
-nets, which include the two new scan nets. The ECO's goals on the frozen
+runs on the extracted wires. An old pin whose setup slack the new loads cut
+by more than 20 ps, to under 1 ns, drives them through a buffer beside it,
+so that its old paths see one small load, and then only the new cells and
+nets may be sized or buffered, the two new scan nets among them. The ECO's goals on the frozen
 check's figures follow from the cones, as given in the next table.
 
 ===================  =======  ===================================================
 Figure               Bound    Derivation
 ===================  =======  ===================================================
-``cells_added``      26       17 new gates, 2 registers, 1 strip driver, at most 2
-                              fanout buffers and at most 4 hold buffers on the new
+``cells_added``      30       17 new gates, 2 registers, 1 strip driver, at most 2
+                              fanout buffers, at most 4 buffers that keep an old
+                              pin's slack and at most 4 hold buffers on the new
                               scan nets
 ``cells_removed``    10       The old gates that only the changed registers read
 ``cells_resized``    0        No start cell may change

@@ -96,7 +96,7 @@ reason = "the removed cells are the dead gates of the changed registers' old con
 # Specification, section 14.10.
 [[goal]]
 figure = "cells_added"
-max    = 26
+max    = 30
 
 [[goal]]
 figure = "cells_removed"
