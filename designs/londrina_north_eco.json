@@ -58,12 +58,13 @@
       "+test=path_enable +cases=build/north_eco/src/tests/cases/north",
       "+test=full_scale,tap_limits +cases=build/north_eco/src/tests/cases/north",
       "+test=fading_max +cases=build/north_eco/src/tests/cases/north",
-      "+test=reset_mid +verilator+rand+reset+2 +verilator+seed+5 +cases=build/north_eco/src/tests/cases/north",
+      "+test=reset_mid,clear_reset,clear_first +verilator+rand+reset+2 +verilator+seed+5 +cases=build/north_eco/src/tests/cases/north",
       "+test=packets,coef_error_0,coef_error_1,coef_error_2 +cases=build/north_eco/src/tests/cases/north",
       "+test=ready +cases=build/north_eco/src/tests/cases/north",
       "+test=changes,point_rounding +cases=build/north_eco/src/tests/cases/north",
       "+test=restarts,underrun,input_lost +cases=build/north_eco/src/tests/cases/north",
-      "+test=long_fading +cases=build/north_eco/src/tests/cases/north"
+      "+test=long_fading +cases=build/north_eco/src/tests/cases/north",
+      "+test=clear_traffic,clear_bit0,clear_abort,clear_decoder,clear_coef,clear_underrun,clear_overrun,clear_input_lost,clear_back_to_back,clear_twice +cases=build/north_eco/src/tests/cases/north"
     ]
   },
   "spec": "doc/plan.rst",
