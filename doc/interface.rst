@@ -670,7 +670,9 @@ register in cycle K - 1, where its next state is
 
 The outcome of a ``CLEAR`` whose last byte is at the pins in cycle t, with
 bit 0 set, against each error source and reset is given in the next table.
-The rows follow from section 13.2.
+The rows follow from section 13.2, and each assumes that no other error is
+set in the cycles that it names. The ``CLEAR``'s own last byte reveals no
+decoder error, so x = t holds only for an overrun.
 
 ================================  ============================================================
 Request                           Outcome
