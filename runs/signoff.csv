@@ -53,6 +53,24 @@ londrina_north,setup_slack_ns,0.590611
 londrina_north,synth_cells,16582
 londrina_north,timed_endpoints,12349
 londrina_north,wire_length_um,768676
+londrina_north_eco,bench_cycles,11869
+londrina_north_eco,bench_latency_excess_cycles,19
+londrina_north_eco,bench_samples_per_kcycle,1000
+londrina_north_eco,bench_steady_from_ns,56496.2
+londrina_north_eco,bench_steady_to_ns,66146.1
+londrina_north_eco,cell_area_um2,270451
+londrina_north_eco,core_area_um2,6.29722e+06
+londrina_north_eco,die_area_um2,6.29722e+06
+londrina_north_eco,excepted_endpoints,4
+londrina_north_eco,exceptions,6
+londrina_north_eco,hold_slack_ns,0.120626
+londrina_north_eco,max_delays_ns,7.272
+londrina_north_eco,period_ns,7.272
+londrina_north_eco,power_mw,190.729
+londrina_north_eco,setup_slack_ns,0.590612
+londrina_north_eco,synth_cells,16558
+londrina_north_eco,timed_endpoints,12363
+londrina_north_eco,wire_length_um,775531
 pathgroup,bench_cycles,10004
 pathgroup,bench_latency_excess_cycles,19
 pathgroup,bench_samples_per_kcycle,1000
