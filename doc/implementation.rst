@@ -643,3 +643,123 @@ As in section 8                The testbench cannot randomize the memories at ea
                                extraction rules are estimates, and glitch power is
                                left out.
 =============================  ==========================================================
+
+
+11. Status clear ECO (release 1.3)
+==================================
+
+Release 1.3 adds the ``CLEAR`` packet to release 1.2 as a functional ECO on
+its routed top (Channel Specification, section 14.10). ``make`` rebuilds
+release 1.2's database in ``build/north`` with release 1.2's scripts, copies
+the sources into ``build/north_eco/src`` and applies the patches in ``eco/``
+(RTL, model, testbench and cases), synthesizes the patched top, compares
+that netlist with the routed top's own (``scripts/eco_cones.py``) and runs the
+ECO stage (``flow/north_eco/clear.tcl``) on release 1.2's database. The
+partition is release 1.2's, and so are its layout, views and sign-off. The
+stage's development and its failed forms are recorded in Runs, Status clear
+ECO on release 1.2's top. The figures of this section come from the
+sign-off of the ECO's layout (run ``eco-top-signoff-1``) and from the
+project's own checks on it (run ``eco-checks-1``), both in the working tree,
+unless another run is named.
+
+11.1 Patch
+----------
+
+The comparison simulates both netlists on the same random values of the
+registers, ports and macro outputs, and finds five changed registers and two
+new ones. Their cones need 17 new gates, and every other input of the cones
+is served by an old net of the same function, the nearest with fewer than
+eight sinks. The old gates that only the changed registers read, ten, are
+removed. The ECO's cells are given in the next table.
+
+===========================================  =====  ================================================
+Cells                                        Count  Placement
+===========================================  =====  ================================================
+New gates of the cones                       17     At their register, legalized with every start
+                                                    cell locked
+``clear_pulse``, ``lane_clear``              2      Beside flops of north region leaves 129 and
+                                                    137, 62 and 158 um from the registers of their
+                                                    pipeline stage, both in scan chain 2
+Clear net driver (``sg13g2_buf_16``)         1      At the north end of the TopMetal1 corridor
+Fanout buffer (``packet_type[3]``)           1      At its loads
+Slack buffer (``rebuffer1826``)              1      Beside the old pin
+Removed gates                                10     None left behind
+===========================================  =====  ================================================
+
+The new registers are on existing leaves of the tree, so no clock buffer is
+added or moved. No start cell moved or changed size, and the sign-off's
+frozen check holds ports, pins, pin order, outline, placement and clock tree
+to release 1.2's routed top with the ten removed cells and two added sinks
+listed. Its figures are 22 cells added, 10 removed, 0 resized, 0 moved and 85
+nets rerouted, within the ECO's goals of 30, 10, 0, 0 and 126.
+
+11.2 Before and after
+---------------------
+
+The ECO leaves the top's figures as given in the next table, release 1.2's
+from its clean build (run ``north-top-signoff-7``, flat timing run
+``north-checks-6``).
+
+==================================  ====================  ====================
+Figure                              Release 1.2           Release 1.3
+==================================  ====================  ====================
+Sign-off                            PASS, 30 checks       PASS, 31 checks with
+                                                          frozen and goals
+Setup, ``func``, slow corner        +0.591 ns             +0.591 ns
+Hold, ``func``, fast corner         +0.141 ns             +0.141 ns
+Setup, ``shift``, slow corner       +6.528 ns             +6.527 ns
+Hold, ``shift``, fast corner        +0.120 ns             +0.121 ns
+Flat setup / hold, ``func``         +0.230 / +0.056 ns    +0.230 / +0.057 ns
+Flat hold, ``shift``                +0.014 ns             +0.015 ns
+DAC pins, setup / hold              +2.999 / +0.170 ns    +2.998 / +0.170 ns
+Placed cells                        19,099                19,111
+Cell area, utilization              270,184 um^2, 50.2 %  270,451 um^2, 50.3 %
+TopMetal1 wire                      20,241 um             24,908 um
+Static IR drop, DAC pins            0.94 %, 9.79 and      0.94 %, 9.79 and
+                                    11.32 mV              11.32 mV
+Power                               190.71 mW             190.73 mW
+Scan chains                         3,037 x 3, 3,016      3,037 x 2, 3,039,
+                                                          3,016
+==================================  ====================  ====================
+
+The latency (19 cycles beyond the programmed delay), the throughput (1000
+samples per 1000 cycles), the outline (1,244.16 x 5,061.42 um) and the die
+area (6,297,216 um^2) are release 1.2's, measured again by the bench and the
+sign-off. The clear path from ``lane_clear`` to ``st_error`` crosses 4.4 mm
+of TopMetal1 with +5.1 ns of setup in the flow.
+
+11.3 Checks and verification
+----------------------------
+
+The ECO's layout passes DRC, LVS and the antenna check with no error and no
+waiver, and the project's own checks pass on it: both routed floorplan
+checks, the scan shift through all four chains at their new lengths, the
+four-state reset simulation on the patched RTL, flat timing of both levels
+in both modes at both corners, the DAC macro's check and the strict antenna
+check (0 markers). Equivalence is to the netlist of the patched RTL and to
+the patched RTL, where 268 of 6,300 compare points rest on 20,000 random
+cycles. The testbench takes twelve runs, one of them new for the ``CLEAR``
+cases, which check ``st_error`` at its pin in every cycle. Coverage is 100 %
+of lines and branches, and the default draw of mutants catches 30 of 30 and
+20 of 20.
+
+11.4 Open items
+---------------
+
+Release 1.3 adds no open item to release 1.2's (section 10.6). The items
+that concern it are given in the next table.
+
+=============================  ==========================================================
+Item                           Reason
+=============================  ==========================================================
+Two new registers              The plan's first count was one new flop, which cannot
+                               meet the status register in the cycle of a decoder error
+                               (review row E3). Both sit on leaves with room in the
+                               north region, in chain 2.
+Resampler unchanged            The plan held the resampler's error high while the input
+                               is lost; the resampler already reports an underrun in
+                               every cycle then (review row E1), which the case
+                               ``clear_input_lost`` checks.
+Hand-off views of the top      No abstract or timing view of the top itself is handed
+                               over, as in release 1.2; the chip times the channel flat.
+=============================  ==========================================================

@@ -852,3 +852,66 @@ Density, extra rules       Density was not checked at either level, and the
                            kit's extra DRC rules were left out at the top, as
                            the sign-off allows above 10,000 cells.
 =========================  ======================================================
+
+
+10. Status clear (release 1.3)
+==============================
+
+Release 1.3 is release 1.2 with one packet more, ``CLEAR``, which clears
+``st_error`` without a reset (Interface Specification, section 13). It is
+built as a functional ECO on release 1.2's routed top (Channel
+Specification, section 14.10), and is the default build: ``make`` rebuilds
+release 1.2's database in ``build/north`` and writes release 1.3's top into
+``build/north_eco``. Its sign-off levels are ``pathgroup_north``, release
+1.2's partition unchanged, and ``londrina_north_eco``. ``make RELEASE=1.2``
+still builds release 1.2 alone, and sections 9.1 to 9.7 hold for release 1.3
+but for this section.
+
+10.1 CLEAR for the firmware
+---------------------------
+
+The firmware clears the sticky error with a two-byte packet: a header with
+type 0x8 and any path (0x80 to 0x8F), then one payload byte with bit 0 set.
+``st_error`` reads 0 from six cycles after the payload byte is at the pins,
+unless an error is set in that cycle. Every error revealed after the
+payload byte is kept, and every decoder error revealed before it is
+cleared. A payload byte with bit 0 clear does nothing. While the input is
+lost, ``st_error`` stays 1 through any ``CLEAR`` until reset, because the
+resampler then reports an underrun in every cycle. So a test set that has
+read ``st_error`` as 1 sends ``CLEAR``, reads ``st_error`` again after at
+least six cycles, and resets the channel only if it is still 1 with the
+input lost.
+
+A release 1.2 channel takes type 0x8 as an unknown type and sets
+``st_error`` for it, so firmware that serves both releases sends ``CLEAR``
+only to release 1.3.
+
+10.2 What changed in the views
+------------------------------
+
+The ports, their edges and order, the pins, the outline, the partitions'
+placement and the clock tree are those of release 1.2, as the sign-off's
+frozen check holds them. The top's GDS, netlists, extraction and
+constraints by mode and corner are rebuilt. The partition's GDS, abstract,
+timing views, netlists and extraction are release 1.2's, and ``MANIFEST.txt``
+compares every file with release 1.2's hand-off by SHA-256. The views that
+change are given in the next table.
+
+==========================  ==================================================
+View                        Change
+==========================  ==================================================
+GDS of the top              22 cells added and 10 removed in the north region
+                            and the bottom row, and one net more in the
+                            TopMetal1 corridor over the partitions.
+Netlists of the top         The same cells, the two new registers and their
+                            place in scan chain 2, which grows from 3,037 to
+                            3,039 flops.
+SPEF of the top             Extracted again by the sign-off.
+SDC                         The constraint files are release 1.2's. The
+                            hand-off copies are written again with the
+                            reference clock pin of each mode and corner.
+==========================  ==================================================
+
+The hand-off has no abstract or timing view of the top itself, as in
+release 1.2, so the chip level times the channel flat from its netlists and
+extraction, as section 7.2 does for the hops.

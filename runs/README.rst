@@ -172,6 +172,17 @@ run                      stage reached       WNS        TNS       hold      over
 ``north-top-release-1``  release (PASS)      +0.591     0.000     +0.120    0         0      270,180
 ``north-handoff-1``      hand-off            n/a        n/a       n/a       n/a       n/a    n/a
 ``ci-11``                CI (PASS, 615 s)    n/a        n/a       n/a       n/a       n/a    n/a
+``eco-stage-1``          ECO (stopped)       n/a        n/a       n/a       n/a       n/a    n/a
+``eco-stage-2``          ECO                 +0.514     0.000     +0.144    n/a       0      n/a
+``eco-stage-3``          ECO                 +0.507     0.000     +0.144    n/a       0      n/a
+``eco-stage-4``          ECO                 +0.490     0.000     +0.144    n/a       0      n/a
+``eco-stage-5``          ECO                 +0.503     0.000     +0.144    n/a       0      n/a
+``eco-top-dev-1``        sign-off (FAIL)     +0.424     0.000     +0.121    0         0      270,444
+``eco-top-dev-2``        sign-off (FAIL)     +0.424     0.000     +0.121    0         0      270,444
+``eco-stage-6``          ECO                 +0.649     0.000     +0.144    n/a       0      n/a
+``eco-stage-7``          ECO                 +0.649     0.000     +0.144    n/a       0      n/a
+``eco-top-signoff-1``    sign-off (PASS)     +0.591     0.000     +0.121    0         0      270,451
+``eco-checks-1``         own checks (PASS)   +0.230     0.000     +0.015    n/a       0      n/a
 =======================  ==================  =========  ========  ========  ========  =====  =================
 
 The records are ``trial_synthesis_paths.rst``, ``pathgroup_place_sram_read.rst``,
@@ -181,7 +192,7 @@ The records are ``trial_synthesis_paths.rst``, ``pathgroup_place_sram_read.rst``
 ``release_rebuild.rst``, ``release_1_0.rst``, ``antenna_strict.rst``,
 ``dual_first_pass.rst``, ``dual_closure.rst``, ``release_1_1.rst``,
 ``mutants_seed2.rst``, ``north_first_pass.rst``, ``north_partition_margin.rst``,
-``mutants_north_seed2.rst`` and ``release_1_2.rst``; the ``dual-`` runs are
+``mutants_north_seed2.rst``, ``release_1_2.rst`` and ``eco_clear.rst``; the ``dual-`` runs are
 those of the dual-path derivative, in ``build/dual``, and the ``north-`` runs
 those of the north derivative, in ``build/north`` (area: the partition's
 cells, then the top's, both after repair; the trial's are synthesized). Run
@@ -238,3 +249,15 @@ sources, in a separate work tree, and ``dual-mutant-proofs`` and
 ``dual-pg-equiv-1`` are the equivalence runs of the survivors in record
 ``mutants_seed2.rst``. ``signoff.csv`` holds the figures that the
 sign-off's record check compares.
+
+The ``eco-`` runs are those of release 1.3's ECO in the working tree, in
+``build/north_eco``, on release 1.2's database rebuilt from commit
+``bc692eb``. The ``eco-stage-`` runs are the ECO stage alone, with the
+flow's extracted slack and the router's violations; each overwrote the last
+(record ``eco_clear.rst``). Run ``eco-top-dev-1`` was the sign-off's layout
+and logic checks alone, which failed only on the frozen check's removed
+cells and added sinks before they were listed, and ``eco-top-dev-2`` a whole
+sign-off that failed only on the record check, before the first record of
+the level. Run ``eco-top-signoff-1`` is the whole sign-off with ``--record``
+on the layout of ``eco-stage-7``, and ``eco-checks-1`` the project's own
+checks on it, the strict antenna check included.
