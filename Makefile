@@ -264,8 +264,11 @@ include flow/checks_dac.mk
 include flow/flat_timing.mk
 
 # ---- default -------------------------------------------------------------------
-# Both levels of the selected release to GDS, with their pictures.
-all: gds-pathgroup gds-londrina
+# Both levels of the selected release to GDS, with their pictures. The top
+# runs in a make of its own, as in make signoff, because its synthesis takes
+# the partition's timing view only where the view exists when make starts.
+all: gds-pathgroup views-pathgroup
+	$(MAKE) gds-londrina
 
 .PHONY: all
 
