@@ -743,6 +743,27 @@ cases, which check ``st_error`` at its pin in every cycle. Coverage is 100 %
 of lines and branches, and the default draw of mutants catches 30 of 30 and
 20 of 20.
 
+A clean ``make signoff`` of the release commit ``e0b9cc9`` rebuilt release
+1.2's database equal byte for byte to release 1.2's clean build, gave every
+figure of the working tree's runs again with both GDS equal, and passed the
+sign-off at both levels and every own check (runs ``eco-pg-signoff-1``,
+``eco-top-signoff-2`` and ``eco-checks-2``, Runs, Release 1.3). The release
+runs and their times are given in the next table, each in a clean clone on a
+machine of 15 cores.
+
+================================================================  =========  ==========================
+Command                                                           Time       Run
+================================================================  =========  ==========================
+``make signoff`` (both levels, sign-offs, own checks; 8 cores)    5,436 s    ``eco-pg-signoff-1``,
+                                                                             ``eco-top-signoff-2``,
+                                                                             ``eco-checks-2``
+``signoff run signoff/pathgroup_north.toml --release -j 7``       936 s      ``eco-pg-release-1``
+``signoff run signoff/londrina_north_eco.toml --release -j 7``    820 s      ``eco-top-release-1``
+``make handoff``                                                  89 s       ``eco-handoff-1``
+``make RELEASE=1.0``, ``1.1`` and ``1.2`` to GDS (7 cores)        307 s      ``release-gds-5``
+``make`` (release 1.3 to GDS, 7 cores)                            406 s      ``make-default-1``
+================================================================  =========  ==========================
+
 11.4 Open items
 ---------------
 

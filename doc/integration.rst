@@ -892,10 +892,13 @@ only to release 1.3.
 The ports, their edges and order, the pins, the outline, the partitions'
 placement and the clock tree are those of release 1.2, as the sign-off's
 frozen check holds them. The top's GDS, netlists, extraction and
-constraints by mode and corner are rebuilt. The partition's GDS, abstract,
-timing views, netlists and extraction are release 1.2's, and ``MANIFEST.txt``
-compares every file with release 1.2's hand-off by SHA-256. The views that
-change are given in the next table.
+constraints by mode and corner are rebuilt. ``MANIFEST.txt`` compares every
+file with release 1.2's hand-off by SHA-256 (run ``eco-handoff-1``). The
+partition's GDS, abstract, timing views and netlists and the macro's views
+are equal. The partition is signed off again in release 1.3's build, so its
+three SPEF files differ from release 1.2's in the extraction's date line
+alone, and its six constraint files in the header line that names the run.
+The views of the top that change are given in the next table.
 
 ==========================  ==================================================
 View                        Change

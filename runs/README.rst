@@ -183,6 +183,15 @@ run                      stage reached       WNS        TNS       hold      over
 ``eco-stage-7``          ECO                 +0.649     0.000     +0.144    n/a       0      n/a
 ``eco-top-signoff-1``    sign-off (PASS)     +0.591     0.000     +0.121    0         0      270,451
 ``eco-checks-1``         own checks (PASS)   +0.230     0.000     +0.015    n/a       0      n/a
+``release-gds-4``        GDS (tops differ)   n/a        n/a       n/a       n/a       n/a    n/a
+``release-gds-5``        GDS (equal)         n/a        n/a       n/a       n/a       n/a    n/a
+``eco-pg-signoff-1``     sign-off (PASS)     +0.232     0.000     +0.068    0         0      499,058
+``eco-top-signoff-2``    sign-off (PASS)     +0.591     0.000     +0.121    0         0      270,451
+``eco-checks-2``         own checks (PASS)   +0.230     0.000     +0.015    n/a       0      n/a
+``eco-pg-release-1``     release (PASS)      +0.232     0.000     +0.068    0         0      499,058
+``eco-top-release-1``    release (PASS)      +0.591     0.000     +0.121    0         0      270,451
+``eco-handoff-1``        hand-off            n/a        n/a       n/a       n/a       n/a    n/a
+``make-default-1``       GDS (equal)         n/a        n/a       n/a       n/a       n/a    n/a
 =======================  ==================  =========  ========  ========  ========  =====  =================
 
 The records are ``trial_synthesis_paths.rst``, ``pathgroup_place_sram_read.rst``,
@@ -261,3 +270,11 @@ sign-off that failed only on the record check, before the first record of
 the level. Run ``eco-top-signoff-1`` is the whole sign-off with ``--record``
 on the layout of ``eco-stage-7``, and ``eco-checks-1`` the project's own
 checks on it, the strict antenna check included.
+Runs ``eco-pg-signoff-1``, ``eco-top-signoff-2`` and ``eco-checks-2`` are
+``make signoff`` of commit ``e0b9cc9``, release 1.3, from a clean clone,
+followed by ``eco-pg-release-1``, ``eco-top-release-1`` and
+``eco-handoff-1`` in the same clone; ``release-gds-4`` and ``release-gds-5``
+rebuilt releases 1.0, 1.1 and 1.2 to GDS from a second clone of it, the
+first with each release's top in the same make as its partition, and
+``make-default-1`` is a bare ``make`` in a clean clone of commit ``203f7a9``
+(record ``release_1_3.rst``).
