@@ -192,6 +192,7 @@ run                      stage reached       WNS        TNS       hold      over
 ``eco-top-release-1``    release (PASS)      +0.591     0.000     +0.121    0         0      270,451
 ``eco-handoff-1``        hand-off            n/a        n/a       n/a       n/a       n/a    n/a
 ``make-default-1``       GDS (equal)         n/a        n/a       n/a       n/a       n/a    n/a
+``ci-12``                CI (PASS, 790 s)    n/a        n/a       n/a       n/a       n/a    n/a
 =======================  ==================  =========  ========  ========  ========  =====  =================
 
 The records are ``trial_synthesis_paths.rst``, ``pathgroup_place_sram_read.rst``,
@@ -276,5 +277,5 @@ followed by ``eco-pg-release-1``, ``eco-top-release-1`` and
 ``eco-handoff-1`` in the same clone; ``release-gds-4`` and ``release-gds-5``
 rebuilt releases 1.0, 1.1 and 1.2 to GDS from a second clone of it, the
 first with each release's top in the same make as its partition, and
-``make-default-1`` is a bare ``make`` in a clean clone of commit ``203f7a9``
-(record ``release_1_3.rst``).
+``make-default-1`` is a bare ``make`` and ``ci-12`` CI in clean clones of
+commit ``203f7a9`` (record ``release_1_3.rst``).

@@ -38,14 +38,16 @@ Run                       Command                                      Verdict  
                                                                        hand-offs
 ``make-default-1``        ``make`` in a clean clone of commit          both GDS equal   406 s
                           ``203f7a9``                                  to the above
-``ci-12``                 ``HOME= bash .ci/run`` in a clean clone of   CI_VERDICT       CI_TIME
-                          commit ``203f7a9``
+``ci-12``                 ``HOME= bash .ci/run`` in a clean clone of   PASS             790 s
+                          commit ``203f7a9``, beside three single-core
+                          proof runs
 ========================  ===========================================  ===============  =========
 
 The make ran on eight of the 15 cores. The rebuilds of the earlier releases
 shared the other seven during its first 40 minutes, and the release runs of
 both levels, one after the other, during its own checks. The hand-off was
-written after the make had ended. Commit ``203f7a9`` changes only the
+written after the make had ended, and CI ran after it, with no other run
+but three single-core proofs of mutants. Commit ``203f7a9`` changes only the
 default target's recipe, which no stage's inputs include, and a clean clone
 of it built release 1.3 with a bare ``make`` to the same two GDS
 (``make-default-1``).
