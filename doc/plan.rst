@@ -1692,7 +1692,7 @@ cell in a channel, like the reset, scan enable and test mode, whose drivers
 stand at the south end. TopMetal1's spacing of 1.64 um at its pitch of
 2.28 um leaves the track next to the clock spine empty whatever the router
 does, so the clear net is at least one track from the spine. About 4.4 mm of
-TopMetal1 is about 50 ohm and 0.66 pF, which the buffer drives with a slew of
+TopMetal1 is about 56 ohm and 0.66 pF, which the buffer drives with a slew of
 about 0.27 ns at the slow corner.
 
 Each new register is a scan flop on an existing leaf of the north region's
