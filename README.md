@@ -42,7 +42,7 @@ rebuilt releases 1.0, 1.1 and 1.2 to GDS equal to their hand-offs
 (`release-gds-5`), and CI passed in 790 s (`ci-12`) (record
 `runs/release_1_3.rst`).
 
-The ECO changed 22 cells and removed 10 in release 1.2's top, and moved or
+The ECO added 22 cells and removed 10 in release 1.2's top, and moved or
 resized none: five registers take new next-state cones, two new registers
 carry the clear pulse, and one new net crosses the strip in the TopMetal1
 corridor beside the reset, scan enable and test mode. The partition is
