@@ -33,8 +33,8 @@ smallest setting that they accept. The requirements' memory list of 16 SRAMs
 assumes two paths per partition.
 
 Sections 1 to 8 report release 1.0. Release 1.1, the dual-path derivative,
-is reported in section 9, and release 1.2, the north derivative and the
-default build, in section 10.
+is reported in section 9, release 1.2, the north derivative, in section 10,
+and release 1.3, its status-clear ECO and the default build, in section 11.
 
 
 2. Floorplan
@@ -387,11 +387,11 @@ for the reason that the Channel Specification, section 13.4, derives.
 10. North derivative (release 1.2)
 ==================================
 
-Release 1.2 is the north derivative and the default build. Releases 1.0 and
-1.1 now build with ``make RELEASE=1.0`` and ``make RELEASE=1.1``, so the
-commands of sections 1 to 9 are those of their time: a bare ``make`` then
-built release 1.0, and ``make PATHS=2``, which still works, release 1.1.
-``make`` builds release 1.2 into ``build/north`` with the partition's scripts of release 1.1 and the
+Release 1.2 is the north derivative, the default build until release 1.3.
+Releases 1.0 and 1.1 now build with ``make RELEASE=1.0`` and ``make
+RELEASE=1.1``, so the commands of sections 1 to 9 are those of their time: a
+bare ``make`` then built release 1.0, and ``make PATHS=2``, which still works,
+release 1.1. ``make RELEASE=1.2`` builds release 1.2 into ``build/north`` with the partition's scripts of release 1.1 and the
 top's own floorplan, grid, placement and clock-tree scripts for the bottom
 row and the north region (Channel Specification, section 14). The build
 passes every lane through the partition without a register, sets the pin

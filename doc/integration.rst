@@ -28,9 +28,9 @@ The DAC serializer macro ``u_dac`` abuts the top edge at x = 15.36 to
 415.36 um and y = 3,544.26 to 3,844.26 um.
 
 Sections 1 to 7 describe release 1.0, the channel at one path per partition.
-Release 1.1, the dual-path derivative, differs as given in section 8, and
-release 1.2, the north derivative and the default build, as given in
-section 9.
+Release 1.1, the dual-path derivative, differs as given in section 8,
+release 1.2, the north derivative, as given in section 9, and release 1.3,
+its status-clear ECO and the default build, as given in section 10.
 
 
 2. Pins
@@ -516,10 +516,11 @@ Top utilization         48.8 % of the free area (239,374 of 490,785 um^2)
 9. North derivative (release 1.2)
 =================================
 
-Release 1.2 is the north derivative and the default build. It is the channel
-at two paths per partition, with every lane passed through the partitions
-without a register and the top's logic split between a bottom row and a
-north region beside the DAC macro (Channel Specification, section 14). Its
+Release 1.2 is the north derivative, the default build until release 1.3.
+It is the channel at two paths per partition, with every lane passed through
+the partitions without a register and the top's logic split between a bottom
+row and a north region beside the DAC macro (Channel Specification, section
+14). Its
 sign-off levels are ``pathgroup_north`` and ``londrina_north``. The top keeps
 the module name, ports, port edges and constraint files of release 1.1, and
 the macro keeps its views. The partition has the ports of the Interface
@@ -545,7 +546,10 @@ example ``make RELEASE=1.1 handoff``.
 ===================  ======================  ================  ==========================================
 Release              Command                 Results           Sign-off levels
 ===================  ======================  ================  ==========================================
-1.2, north           ``make``                ``build/north``   ``pathgroup_north``, ``londrina_north``
+1.3, status clear    ``make``                ``build/north``,  ``pathgroup_north``, ``londrina_north_eco``
+                                             ``build/north_
+                                             eco``
+1.2, north           ``make RELEASE=1.2``    ``build/north``   ``pathgroup_north``, ``londrina_north``
 1.1, dual path       ``make RELEASE=1.1``    ``build/dual``    ``pathgroup_dual``, ``londrina_dual``
 1.0, one path        ``make RELEASE=1.0``    ``build``         ``pathgroup``, ``londrina``
 ===================  ======================  ================  ==========================================

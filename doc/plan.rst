@@ -29,13 +29,15 @@ absolute, and the latency from the input pins to the macro's data pins is a
 fixed 19 cycles plus the path's programmed delay D at every ratio
 (section 14.4).
 
-This is release 1.2, the default build. Sections 2 to 12 specify release 1.0,
+This is release 1.2. Sections 2 to 12 specify release 1.0,
 on which the later releases are built, and sections 13 and 14 give what each
 later release changes. In the strip of releases 1.0 and 1.1 most of the top's
 logic stands in the input region at the bottom edge and every partition
 registers the lanes that cross it. The releases are compared in the next
 table, and ``make RELEASE=1.0`` or ``make RELEASE=1.1`` builds an earlier one.
-Release 1.3 adds the CLEAR packet (section 14.10).
+Release 1.3, the default build, adds the CLEAR packet to release 1.2 as an
+ECO on its routed top (section 14.10), and ``make RELEASE=1.2`` builds
+release 1.2 alone.
 
 =======  =====  ======================  =====================  =======  ========
 Release  Paths  Arrangement             Sign-off levels        Latency  Sections
