@@ -546,16 +546,16 @@ example ``make RELEASE=1.1 handoff``.
 ===================  ======================  ================  ==========================================
 Release              Command                 Results           Sign-off levels
 ===================  ======================  ================  ==========================================
-1.3, status clear    ``make``                ``build/north``,  ``pathgroup_north``, ``londrina_north_eco``
-                                             ``build/north_
-                                             eco``
+1.3, status clear    ``make``                see below         ``pathgroup_north``, ``londrina_north_eco``
 1.2, north           ``make RELEASE=1.2``    ``build/north``   ``pathgroup_north``, ``londrina_north``
 1.1, dual path       ``make RELEASE=1.1``    ``build/dual``    ``pathgroup_dual``, ``londrina_dual``
 1.0, one path        ``make RELEASE=1.0``    ``build``         ``pathgroup``, ``londrina``
 ===================  ======================  ================  ==========================================
 
-The commands of the earlier notes still hold. ``make PATHS=2`` builds
-release 1.1, and ``make PATHS=2 FLOORPLAN=north`` builds release 1.2.
+Release 1.3 keeps release 1.2's partition and routed top in ``build/north``
+and writes its own top into ``build/north_eco`` (section 10). The commands
+of the earlier notes still hold. ``make PATHS=2`` builds release 1.1, and
+``make PATHS=2 FLOORPLAN=north`` builds release 1.2.
 
 9.2 Outline and pins
 --------------------
