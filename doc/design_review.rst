@@ -351,7 +351,7 @@ E2    The new flop's scan hops could miss       moderate  Each new register goes
 E3    If the clear pulse passed two registers   minor     The clear passes the same two registers   bench cases ``clear_decoder``
       more than a decoder error, a header                 as a decoder error and meets the status   (errors one cycle before and
       with an unknown type one cycle after the            register with an error found in the       after the last byte) and
-      ``CLEAR`` would reach the status                    ``CLEAR``'s own last byte; the error      ``clear_coef`` (a COEF error
+      ``CLEAR`` would reach the status                    ``CLEAR``'s own last byte, and the error  ``clear_coef`` (a COEF error
       register before the clear and be erased.            wins (Interface Specification, section    in flight) (run
                                                           13.2).                                    ``eco-top-signoff-1``)
 ====  ========================================  ========  ========================================  ============================

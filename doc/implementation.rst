@@ -778,9 +778,9 @@ Two new registers              The plan's first count was one new flop, which ca
                                (review row E3). Both sit on leaves with room in the
                                north region, in chain 2.
 Resampler unchanged            The plan held the resampler's error high while the input
-                               is lost; the resampler already reports an underrun in
+                               is lost, but the resampler already reports an underrun in
                                every cycle then (review row E1), which the case
                                ``clear_input_lost`` checks.
 Hand-off views of the top      No abstract or timing view of the top itself is handed
-                               over, as in release 1.2; the chip times the channel flat.
+                               over, as in release 1.2, so the chip times it flat.
 =============================  ==========================================================

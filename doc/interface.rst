@@ -691,7 +691,7 @@ Overrun at x <= t                 Cleared (F <= t + 5).
 Overrun at x = t + 1              Kept: F = K, and the error wins, so ``st_error`` does not
                                   fall.
 Overrun at x >= t + 2             Kept, after ``st_error`` has read 0 from t + 6.
-Underrun of output i              Cleared if c0 + 10 + i <= t + 5, kept otherwise; at
+Underrun of output i              Cleared if c0 + 10 + i <= t + 5, kept otherwise. At
                                   c0 + 10 + i = t + 6 ``st_error`` does not fall.
 Input lost                        Every output from the loss on is zero-filled with an
                                   underrun (Channel Specification, section 4), so an error

@@ -42,7 +42,7 @@ Stage runs
 The stage was run seven times in the working tree before its last form,
 each from the same start and each overwriting the last, so the figures are
 those that the runs printed. They are given in the next table, with the
-flow's extracted slack; n/k marks a figure that was not kept.
+flow's extracted slack. A figure that was not kept is marked n/k.
 
 ===============  =====  =======  ====  ===============  =========================================
 Run              Added  Removed  Nets  Setup / hold     Finding
@@ -159,10 +159,10 @@ Not checked
 -----------
 
 The ECO's runs used release 1.2's database from the clean build of commit
-``bc692eb`` rather than one rebuilt in this work tree; make rebuilds it
+``bc692eb`` rather than one rebuilt in this work tree. Make rebuilds it
 from the same scripts, and the clean build of the release commit repeats
 every step (record ``release_1_3.rst``). The partition's sign-off that the
 top's levels check read here is release 1.2's run ``north-pg-signoff-7``.
-The functional comparison finds changed registers by random simulation; the
+The functional comparison finds changed registers by random simulation, and the
 sign-off's equivalence check then proved every register of the final netlist
 against the netlist of the patched RTL, so no change was missed.

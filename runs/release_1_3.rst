@@ -6,7 +6,7 @@ Release 1.3 is release 1.2 with the ``CLEAR`` packet, which clears
 a functional ECO on release 1.2's routed top (specification, section 14.10).
 Its levels are ``pathgroup_north``, release 1.2's partition, and
 ``londrina_north_eco``, and its design review rows are E1 to E3. Release
-1.2's RTL and scripts are unchanged; the RTL, model, testbench and case
+1.2's RTL and scripts are unchanged, and the RTL, model, testbench and case
 changes stand as patches in ``eco/``. The ECO itself is recorded in
 ``eco_clear.rst``.
 
