@@ -630,8 +630,8 @@ Second draw of mutants         The top catches 25 of 30 against the bar of 85 % 
                                ``north-top-mutants-3``), and the partition passes
                                both bars (run ``north-pg-mutants-3``). The five
                                survivors at the top are release 1.1's five. Two are
-                               proved equivalent, three are argued equivalent from
-                               the RTL and the specification, not proved, and the
+                               proved equivalent, and three at module level, two of
+                               them under the window rule that no proof covers. The
                                sign-off's own proof gives no answer on any (Runs,
                                Second draw of mutants at the north levels).
 Trajectory memory port         At two paths the meetings of both paths on the port

@@ -116,7 +116,7 @@ Release 1.3:
 
 Releases 1.3 and 1.2:
 
-- The second draw of mutants (seed 2) catches 25 of 30 at the top against the bar of 85% (run `north-top-mutants-3`); a draw at release 1.3 left the same five survivors. Two are proved equivalent and three are argued from the RTL (record `runs/mutants_north_seed2.rst`).
+- The second draw of mutants (seed 2) catches 25 of 30 at the top against the bar of 85% (run `north-top-mutants-3`); a draw at release 1.3 left the same five survivors. Survivors 5 and 29 are proved equal, and 0, 2 and 25 are proved equal at module level (`tests/mutants/prove_north.sh`, 7 minutes), 0 and 2 under the window rule that the interpolator asserts and the bench checks but no proof covers; the sign-off's own count still fails its bar (record `runs/mutants_north_seed2.rst`).
 - Flat hold in `shift` at the fast corner is +0.015 ns, from the `scan_en` pin to two bottom row registers (run `eco-checks-1`).
 - The partition's routed ECO stops at +0.105 ns in the flow, short of its 0.20 ns aim, while the sign-off reads +0.232 ns (run `north-pg-route-7`).
 - The north region is clocked 0.40 to 0.43 ns after the partitions, within the budgets' 0.5 ns, and each feedthrough arc is timed against about 0.13 ns less than its 1.00 ns budget (run `north-checks-4`).
