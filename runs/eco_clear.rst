@@ -163,6 +163,19 @@ The ECO's runs used release 1.2's database from the clean build of commit
 from the same scripts, and the clean build of the release commit repeats
 every step (record ``release_1_3.rst``). The partition's sign-off that the
 top's levels check read here is release 1.2's run ``north-pg-signoff-7``.
-The functional comparison finds changed registers by random simulation, and the
-sign-off's equivalence check then proved every register of the final netlist
-against the netlist of the patched RTL, so no change was missed.
+The functional comparison finds changed registers by random simulation. The
+sign-off then compares in two steps, and only the first is a full proof. Its
+equivalence check proved the final netlist equal to the netlist synthesized
+from the patched RTL at every output, every register's next state, clock and
+reset (1,650 registers) and every macro input. Its RTL check proved that
+netlist against the patched RTL for the outputs, clocks, resets, macro inputs
+and 1,384 of the 1,652 registers' next states. The other 268 compare points
+rest on 64 random runs of 20,000 cycles, which found no difference. They are
+all products of the resampler's Farrow datapath (``cube``, ``square``, ``p1``
+to ``p3`` and the ``a1`` to ``a3`` and ``term_1`` to ``term_3`` registers of
+both Farrow units), which the ECO did not change and which release 1.2's
+sign-off also left to random cycles (269 of 6,294 points, run
+``north-top-signoff-7``). The decoder and status registers that the ECO
+changed or added are among the proved points, so no change to them was
+missed, but the statement holds for the patch only together with those
+random cycles for the Farrow products.
