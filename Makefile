@@ -13,7 +13,7 @@ SHELL        := /bin/bash
 # per partition, partitions that pass every lane through without a register,
 # and the top beside the DAC macro. It takes its own partition and top
 # modules, since a hardened block is instantiated without parameters. The
-# default, release 1.3, adds the CLEAR packet as a functional ECO on release
+# release 1.3 adds the CLEAR packet as a functional ECO on release
 # 1.2's routed top: make builds release 1.2's database in build/north, applies
 # the patches in eco/ to a copy of the sources and runs the ECO stage on that
 # database in build/north_eco. The partition is release 1.2's. Release 1.0 is
@@ -23,21 +23,24 @@ SHELL        := /bin/bash
 # a margin for the sign-off's extraction and run a timing repair on the routed
 # database of both levels.
 #
-#   make                  release 1.3   build/north_eco   pathgroup_north, londrina_north_eco
+#   make                  release 1.4   build/lp          pathgroup_lp,    londrina_lp
+#   make RELEASE=1.3      release 1.3   build/north_eco   pathgroup_north, londrina_north_eco
 #   make RELEASE=1.2      release 1.2   build/north       pathgroup_north, londrina_north
 #   make RELEASE=1.1      release 1.1   build/dual        pathgroup_dual,  londrina_dual
 #   make RELEASE=1.0      release 1.0   build             pathgroup,       londrina
-RELEASE      ?= 1.3
+RELEASE      ?= 1.4
 PATHS_1.0    := 1
 PATHS_1.1    := 2
 PATHS_1.2    := 2
 PATHS_1.3    := 2
+PATHS_1.4    := 2
 FLOORPLAN_1.0 := strip
 FLOORPLAN_1.1 := strip
 FLOORPLAN_1.2 := north
 FLOORPLAN_1.3 := north
+FLOORPLAN_1.4 := north
 ifeq ($(PATHS_$(RELEASE)),)
-$(error RELEASE=$(RELEASE): the releases are 1.0, 1.1, 1.2 and 1.3)
+$(error RELEASE=$(RELEASE): the releases are 1.0, 1.1, 1.2, 1.3 and 1.4)
 endif
 
 # PATHS and FLOORPLAN on the command line keep the meaning that they had
@@ -100,6 +103,24 @@ ifneq ($(FLOORPLAN),strip)
 ifneq ($(BUILD),build/north)
 $(error FLOORPLAN=$(FLOORPLAN): the north floorplan is built with PATHS=2)
 endif
+endif
+
+# Release 1.4 is the north channel built again from its own RTL, with clock
+# gates on the register banks that load in few cycles. Its changed modules
+# are in rtl/lp, and it builds in build/lp with the north floorplan's scripts.
+LOW_POWER    := 0
+ifeq ($(RELEASE)$(BUILD)$(origin PATHS),1.4build/northfile)
+LOW_POWER    := 1
+BUILD        := build/lp
+LEVEL_SUFFIX := _lp
+LP_MODULES   := rtl/lp/pathgroup.sv rtl/lp/poly_upsampler.sv rtl/lp/cubic_interp.sv
+PG_MODULE    := rtl/lp/pathgroup.sv
+PG_RTL       := $(PACKAGE) $(filter-out rtl/common/londrina_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
+                $(sort $(filter-out rtl/pathgroup/pathgroup.sv $(LP_MODULES:rtl/lp/%=rtl/pathgroup/%),\
+                  $(wildcard rtl/pathgroup/*.sv)) $(LP_MODULES))
+TOP_MODULES  := rtl/lp/londrina.sv rtl/north/link_register.sv rtl/north/result_register.sv \
+                rtl/lp/status_output.sv rtl/lp/status_source.sv rtl/lp/pkt_decoder.sv rtl/lp/resampler.sv
+TOP_REPLACED := rtl/top/londrina.sv rtl/top/status.sv rtl/top/pkt_decoder.sv rtl/top/resampler.sv
 endif
 PG_LEVEL     := pathgroup$(LEVEL_SUFFIX)
 TOP_LEVEL    := londrina$(LEVEL_SUFFIX)
@@ -258,10 +279,16 @@ ifeq ($(ECO_CLEAR),1)
 include flow/north_eco/clear.mk
 endif
 
+# ---- release 1.4 ---------------------------------------------------------------
+ifeq ($(LOW_POWER),1)
+include flow/lp/lp.mk
+endif
+
 # ---- own checks ---------------------------------------------------------------
 include flow/checks.mk
 include flow/checks_dac.mk
 include flow/flat_timing.mk
+include flow/power.mk
 
 # ---- default -------------------------------------------------------------------
 # Both levels of the selected release to GDS, with their pictures. The top
