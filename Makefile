@@ -121,6 +121,8 @@ PG_RTL       := $(PACKAGE) $(filter-out rtl/common/londrina_pkg.sv,$(sort $(wild
 TOP_MODULES  := rtl/lp/londrina.sv rtl/north/link_register.sv rtl/north/result_register.sv \
                 rtl/lp/status_output.sv rtl/lp/status_source.sv rtl/lp/pkt_decoder.sv rtl/lp/resampler.sv
 TOP_REPLACED := rtl/top/londrina.sv rtl/top/status.sv rtl/top/pkt_decoder.sv rtl/top/resampler.sv
+TOP_VARIANT  := flow/lp
+SOURCE_ROOT  := $(BUILD)/src
 endif
 PG_LEVEL     := pathgroup$(LEVEL_SUFFIX)
 TOP_LEVEL    := londrina$(LEVEL_SUFFIX)
@@ -289,6 +291,9 @@ include flow/checks.mk
 include flow/checks_dac.mk
 include flow/flat_timing.mk
 include flow/power.mk
+ifeq ($(LOW_POWER),1)
+include flow/lp/checks.mk
+endif
 
 # ---- default -------------------------------------------------------------------
 # Both levels of the selected release to GDS, with their pictures. The top
@@ -301,38 +306,37 @@ all: gds-pathgroup views-pathgroup
 
 # ---- continuous integration --------------------------------------------------
 # The model's own tests and the functional checks of the sign-off at every
-# release, release 1.3's on its patched sources, and release 1.2's partition
-# and top through placement with their floorplan checks, the partition's
-# equivalence proof and the early constraint checks. Release 1.3's layout
-# starts from release 1.2's routed top, which CI does not build.
+# release, releases 1.3 and 1.4 on their patched bench sources, and release
+# 1.4's partition and top through placement with their floorplan checks, the
+# partition's equivalence proof and the early constraint checks.
 SIGNOFF_CORES ?= 8
 
-test-model: $(if $(filter 1,$(ECO_CLEAR)),eco-source)
+test-model: $(if $(filter 1,$(ECO_CLEAR)),eco-source) $(if $(filter 1,$(LOW_POWER)),lp-source)
 	cd $(SOURCE_ROOT) && LONDRINA_PATHS=$(PATHS) LONDRINA_BUILD=$(if $(filter north,$(FLOORPLAN)),north) \
 	    python3 -m pytest -q -p no:cacheprovider tests/model
 
-signoff-function: $(if $(filter 1,$(ECO_CLEAR)),eco-source)
+signoff-function: $(if $(filter 1,$(ECO_CLEAR)),eco-source) $(if $(filter 1,$(LOW_POWER)),lp-source)
 	signoff run signoff/$(TOP_LEVEL).toml --only lock,design,bench,coverage,mutants \
 	    -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function
 
-# The four builds are checked side by side, each sign-off run on CI_CORES
+# The five builds are checked side by side, each sign-off run on CI_CORES
 # cores, so that CI stays within its 20 minutes on 15 cores. Each build
 # writes into its own folder, and each job's output is kept together.
-CI_CORES ?= 4
+CI_CORES ?= 3
 
 ci:
-	$(MAKE) -j 4 --output-sync=recurse ci-north ci-1.3 ci-1.1 ci-1.0 SIGNOFF_CORES=$(CI_CORES)
+	$(MAKE) -j 5 --output-sync=recurse ci-lp ci-1.3 ci-1.2 ci-1.1 ci-1.0 SIGNOFF_CORES=$(CI_CORES)
 
-ci-1.3 ci-1.1 ci-1.0:
+ci-1.3 ci-1.2 ci-1.1 ci-1.0:
 	$(MAKE) RELEASE=$(@:ci-%=%) test-model signoff-function
 
 # The top is placed against the partition's early abstract from its grid
 # stage, since CI takes the partition no further than placement.
-ci-north:
-	$(MAKE) RELEASE=1.2 test-model signoff-function ci-pathgroup
-	$(MAKE) RELEASE=1.2 check-floorplan-londrina early-londrina PG_LEF=$(PG)/pathgroup_early.lef
+ci-lp:
+	$(MAKE) RELEASE=1.4 test-model signoff-function ci-pathgroup
+	$(MAKE) RELEASE=1.4 check-floorplan-londrina early-londrina PG_LEF=$(PG)/pathgroup_early.lef
 
-.PHONY: test-model signoff-function ci ci-north ci-1.3 ci-1.1 ci-1.0
+.PHONY: test-model signoff-function ci ci-lp ci-1.3 ci-1.2 ci-1.1 ci-1.0
 
 # ---- README picture ------------------------------------------------------------
 # doc/layout.png, doc/layout_dual.png and doc/layout_north.png (releases 1.0,

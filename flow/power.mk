@@ -33,3 +33,4 @@ power-top: $(POWER_DIR)/$(TOP_LEVEL)_$(POWER_TOP_PG).toml
 power-copies: $(POWER_COPIES:%=power-copy-%)
 
 .PHONY: power-copies power-top
+.SECONDARY: $(POWER_COPIES:%=$(POWER_DIR)/$(PG_LEVEL)_%.toml) $(POWER_COPIES:%=$(POWER_DIR)/$(TOP_LEVEL)_%.toml)

@@ -48,13 +48,24 @@ def main():
         text = replace_once(text, r'^design\s*=\s*"[^"]*"', f'design  = "{args.design_out}"', "design")
 
     # hardened block figures
+    # The top takes a block's figure from its run only where that run passed
+    # whole, so the measured copy's figure is given as the block's power.
+    block_power = []
     for entry in args.block_report:
         block, _, report = entry.partition("=")
         macros = [macro for macro in config.get("macro", []) if macro.get("name") == block]
         if len(macros) != 1 or "report" not in macros[0]:
             raise Failure(f"no [[macro]] {block} with a report in {args.config}")
+        figures = json.loads(Path(report).read_text())["checks"]["power"]["figures"]
+        power_mw = figures["power_mw"]["value"]
         old = re.escape(macros[0]["report"])
         text = replace_once(text, rf'^(report\s*=\s*)"{old}"', rf'\g<1>"{report}"', f"report of {block}")
+        block_power.append(f"macro_mw.{block} = {power_mw:.6f}")
+    if block_power:
+        if "power" in config:
+            raise Failure(f"{args.config} has a [power] table already")
+        text += "\n# ---- power of the measured copy ----------------------------------------------\n[power]\n"
+        text += "\n".join(block_power) + "\n"
 
     text = replace_once(text, r'^(include\s*=.*)$', rf'\g<1>\nname    = "{args.name}"', "include")
     Path(args.out).write_text(header + text)
