@@ -113,12 +113,12 @@ ifeq ($(RELEASE)$(BUILD)$(origin PATHS),1.4build/northfile)
 LOW_POWER    := 1
 BUILD        := build/lp
 LEVEL_SUFFIX := _lp
-LP_MODULES   := rtl/lp/pathgroup.sv rtl/lp/poly_upsampler.sv rtl/lp/cubic_interp.sv
+LP_MODULES   := rtl/lp/pathgroup.sv rtl/lp/poly_upsampler.sv rtl/lp/cubic_interp.sv rtl/lp/delay_line.sv
 PG_MODULE    := rtl/lp/pathgroup.sv
 PG_RTL       := $(PACKAGE) $(filter-out rtl/common/londrina_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \
                 $(sort $(filter-out rtl/pathgroup/pathgroup.sv $(LP_MODULES:rtl/lp/%=rtl/pathgroup/%),\
                   $(wildcard rtl/pathgroup/*.sv)) $(LP_MODULES))
-TOP_MODULES  := rtl/lp/londrina.sv rtl/north/link_register.sv rtl/north/result_register.sv \
+TOP_MODULES  := rtl/common/clock_gate.sv rtl/lp/londrina.sv rtl/north/link_register.sv rtl/north/result_register.sv \
                 rtl/lp/status_output.sv rtl/lp/status_source.sv rtl/lp/pkt_decoder.sv rtl/lp/resampler.sv
 TOP_REPLACED := rtl/top/londrina.sv rtl/top/status.sv rtl/top/pkt_decoder.sv rtl/top/resampler.sv
 TOP_VARIANT  := flow/lp

@@ -11,7 +11,7 @@
     "rtl/common/sync2.sv",
     "rtl/pathgroup/cmul.sv",
     "rtl/lp/cubic_interp.sv",
-    "rtl/pathgroup/delay_line.sv",
+    "rtl/lp/delay_line.sv",
     "rtl/pathgroup/lagrange_coef.sv",
     "rtl/lp/pathgroup.sv",
     "rtl/lp/poly_upsampler.sv",

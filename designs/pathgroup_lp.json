@@ -10,7 +10,7 @@
     "rtl/common/sram_2p_256x32.sv",
     "rtl/pathgroup/cmul.sv",
     "rtl/lp/cubic_interp.sv",
-    "rtl/pathgroup/delay_line.sv",
+    "rtl/lp/delay_line.sv",
     "rtl/pathgroup/lagrange_coef.sv",
     "rtl/lp/pathgroup.sv",
     "rtl/lp/poly_upsampler.sv"

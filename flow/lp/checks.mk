@@ -6,8 +6,8 @@
 # ---- reset from unknown state ------------------------------------------------
 # The partition's files as synthesis reads them, then the top's. The reset
 # bench is the committed one.
-RESET_RTL      := $(PG_RTL) \
-                  $(sort $(filter-out rtl/top/dacser.sv $(TOP_REPLACED),$(wildcard rtl/top/*.sv)) $(TOP_MODULES))
+RESET_RTL      := $(PG_RTL) $(filter-out $(PG_RTL), \
+                  $(sort $(filter-out rtl/top/dacser.sv $(TOP_REPLACED),$(wildcard rtl/top/*.sv)) $(TOP_MODULES)))
 RESET_FILES    := $(abspath $(RESET_RTL) $(DAC_MODEL)) \
                   $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v \
                   $(foreach sram,$(RESET_SRAMS),$(SRAM_MODELS)/$(sram).v) \

@@ -295,6 +295,7 @@ module pathgroup #(
       .sample_i        (bc_i),
       .sample_q        (bc_q),
       .delay           (delay),
+      .read_enable     (enable[p]),
       .delayed_i       (delayed_i),
       .delayed_q       (delayed_q)
     );
