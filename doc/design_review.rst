@@ -362,3 +362,86 @@ to the spine at one track's spacing, the clear path at 40 ns in ``shift``,
 the frozen items with the added sinks listed, the area and IR drop of a few
 cells, and a ``CLEAR`` with bit 0 clear, broken by ``rx_sop``, cut by reset
 and in the first cycle after reset.
+
+
+7. Power recovery (release 1.4)
+===============================
+
+Release 1.4 implements release 1.3 again from RTL with clock gates on its
+idle register banks (Channel Specification, section 15, and Interface
+Specification, section 14). Section 15 of the specification was checked
+against the requirements in the same way before its RTL, by working cases
+through it: its power figures against the kit's Liberty, the gates' enables
+against the lane budgets, the gates in reset and in scan shift, the mutant
+draws, and the rebuild of the earlier releases. The findings that could be
+shown are listed in the next table.
+
+====  ========================================  ========  ========================================  ============================
+ID    Failing case                              Severity  Fix or resolution                         Covered by
+====  ========================================  ========  ========================================  ============================
+P1    With the gates and held registers         serious   Release 1.4 has its changed modules in    ``make RELEASE=1.3``, 1.2,
+      written into the files that releases 1.0            ``rtl/lp`` and its stage settings in      1.1 and 1.0 from a clean
+      to 1.2 build from, ``make RELEASE=1.3``             ``flow/lp``, starting from release 1.3's  clone, each GDS equal by
+      fails where the ECO's patches no longer             RTL, and no file that builds releases     SHA-256 to its hand-off
+      apply, release 1.2's routed top changes             1.0 to 1.3 changes in what it builds
+      so that the ECO's frozen check fails,               (Channel Specification, section 15.1).
+      and releases 1.0 and 1.1 lose their
+      byte-identical GDS.
+P2    The sign-off measured the partition on    moderate  The partition's power is measured on      sign-off power at
+      ``u_pg0``, whose three incoming result              ``u_pg3`` from release 1.4 on, release    ``pathgroup_lp`` (on
+      slots are constant, and the top counted             1.3's baseline is measured again there,   ``u_pg3``) and
+      every copy at that figure. ``u_pg3``                the goals join at RTL freeze from that    ``londrina_lp``, per-copy
+      passes 192 live result bits through                 baseline, and the power record gives      figures in the power record
+      about 1,090 um each, about 0.2 x 42 pF x            every copy's own figure (sections 15.1,
+      1.44 V^2 x 137.5 MHz = 1.7 mW more, so              15.2 and 15.10).
+      the channel's figure was about 3.4 mW
+      low and a goal met on ``u_pg0`` could be
+      missed by ``u_pg3``.
+P3    The coefficient memory serves 16 reads    moderate  The banks are chosen from the measured    power breakdown records of
+      in every 16-cycle frame, about 1.95 mW              breakdown of release 1.3, the trajectory  releases 1.3 and 1.4
+      per partition that no gate recovers, so             sample registers first, and no payload
+      about 18.7 mW is recoverable and 10 % of            is held. The specification lists each
+      the partition (3.7 mW) is 20 % of it.               bank with its measured power and
+      The sample and result payloads are valid            compares the sum with 10 % of each level
+      in every cycle of the workload, so                  (sections 15.2 and 15.3).
+      holding them saves nothing, and the
+      named partition banks (about 200 flops)
+      save about 0.6 mW. The largest idle
+      bank, the 512 trajectory sample
+      registers, loaded once in 512 cycles at
+      the largest step (about 1.5 mW of
+      clock-pin power), was not named.
+P4    Every gate is open during reset, so an    moderate  One two-sided property per gate (open     gate and held-register
+      assertion that a gate opens only in                 exactly when its load condition holds,    properties in the RTL and
+      cycles in which its bank loads fires in             reset is asserted or ``scan_en`` is       mutant runs, the mutant
+      the first reset cycle of every test, and            high) and one per held register, in       draws of both levels, the
+      read as "is clocked" it always holds.               files of their own, run in the RTL and    scan shift simulation
+      Assertions on RTL names cannot elaborate            mutant runs only. The scan shift
+      in the netlist runs. Mutants on a gate's            simulation covers the test-enable terms.
+      reset and test-enable terms were not                Each bank that now holds in idle cycles
+      covered, and a gated bank that formerly             is named with the reason that nothing
+      loaded every cycle is not equivalent to             reads it then (sections 15.7 and 15.11).
+      the old one.
+P5    A gate on the partition's ``bc_in``       moderate  The ``bc_in`` capture stays on the free   partition sign-off timing
+      capture took ``bc_in_cfg_valid`` as its             clock, and the north region's broadcast   with the feedthrough
+      enable, which reaches ``u_pg0`` after               register holds the 47 configuration       budgets, flat timing of both
+      three feedthroughs and then had to meet             field bits between writes. Each gate is   levels
+      setup at the gate's clock pin, about 1              a node of the clock tree with the
+      ns ahead of the bank's (the gate's 0.63             buffers below it that its fanout needs
+      to 0.83 ns into its bank at the slow                (sections 15.4, 15.5 and 15.8).
+      corner, plus its setup). No budget of
+      the Channel Specification, section 14.6,
+      covers it.
+P6    If the path registers' gate, ``enable``   minor     Every configuration gate hangs from the   bench case ``path_enable``
+      included, hung below the gate of a                  free clock (section 15.4).                on release 1.4
+      disabled path, the write that enables
+      the path would never be clocked, and the
+      path would stay off.
+====  ========================================  ========  ========================================  ============================
+
+The check found sound the goals' arithmetic, the delay lines' 33.45 pJ per
+write and 26.01 pJ per read (16.3 mW per partition), a flop's clock energy of
+10.5 to 11.1 fJ per edge, the leakage at the typical corner, which is
+negligible, every gate open in ``shift`` through its test enable, the
+latch-based gate with its asynchronously asserted reset term, and the
+clock-gating hold.

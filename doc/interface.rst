@@ -677,10 +677,10 @@ decoder error, so x = t holds only for an overrun.
 ================================  ============================================================
 Request                           Outcome
 ================================  ============================================================
-Decoder error found at x <= t     Cleared (F <= t + 5). This covers every decoder error
+Decoder error at x <= t           Cleared (F <= t + 5). This covers every decoder error
                                   of a packet that ended before the ``CLEAR``, and a
                                   header error one cycle before the ``CLEAR``'s header.
-Decoder error found at x >= t + 1 Kept (F >= t + 7). A header with an unknown type in
+Decoder error at x >= t + 1       Kept (F >= t + 7). A header with an unknown type in
                                   t + 1 gives ``st_error`` 0 in t + 6 and 1 from t + 7.
 COEF error of a packet that       Cleared, also while it is in flight: a COEF packet ends
 ended before the ``CLEAR``        by t - 2, so F <= t + 5. With x = t - 2,
@@ -722,3 +722,60 @@ Output            Meaning
                   from the cycle given in section 12.4 and cleared by reset
                   or by a ``CLEAR`` with bit 0 set (section 13.2).
 ================  ============================================================
+
+
+14. Low-power release (1.4)
+===========================
+
+Release 1.4 (Channel Specification, section 15) is release 1.3 implemented
+again from RTL with clock gates. Sections 1 to 13 hold for it with one
+difference, on the broadcast lane: between writes its configuration fields
+carry the values of the last configuration write. Nothing else changes at
+any pin of the top or of a partition. The ports, their widths and edges, the
+cycle relations of section 12, the packets, the errors and the ``CLEAR`` of
+section 13 are those of release 1.3.
+
+14.1 Configuration fields between writes
+----------------------------------------
+
+A configuration write is a cycle in which the top's broadcast register holds
+``cfg_valid`` high. In release 1.4 the fields ``cfg_path``, ``cfg_target``,
+``cfg_index`` and ``cfg_data`` of that register change only with a write.
+In every other cycle they hold the values of the last write, and after reset
+they are 0 until the first write. The lane passes through every partition
+without a register (section 12.1), so the same values are at every
+``bc_in_cfg_*`` and ``bc_out_cfg_*`` port in the same cycle. The partitions
+read the fields only with ``cfg_valid``, so no effect of section 6 moves. The
+broadcast lane's fields in a cycle without a write are given in the next
+table.
+
+==========================  ============================  ============================
+Field                       Release 1.3                   Release 1.4
+==========================  ============================  ============================
+``valid``, ``i``, ``q``     The resampler's output of     Unchanged
+                            the cycle
+``cfg_valid``               0                             0
+``cfg_path``                Path of the last write, or    Path of the last write
+                            the header's path field of
+                            a later ``CLEAR`` that
+                            loaded the fields
+``cfg_target``              Target of the last write, or  Target of the last write
+                            0 after such a ``CLEAR``
+``cfg_index``               Index of the last write (0    Index of the last write (0
+                            for targets 1 to 4), or 0     for targets 1 to 4)
+                            after such a ``CLEAR``
+``cfg_data``                Data of the last write, or    Data of the last write
+                            the ``CLEAR``'s word after
+                            such a ``CLEAR``
+==========================  ============================  ============================
+
+In release 1.3 the decoder assembled a ``CLEAR`` as it does a RATIO packet.
+The word has the ``CLEAR``'s payload byte in bits 7:0 and, in bits 31:8, the
+second to fourth payload bytes that earlier packets left in the decoder.
+Where that word lay in the RATIO range, 0x2000_0000 to 0x4000_0000, the
+``CLEAR`` loaded the fields with ``cfg_valid`` low: ``cfg_path`` with its
+header's path field, ``cfg_target`` and ``cfg_index`` with 0 and
+``cfg_data`` with the word. A ``CLEAR`` with the byte 0x01 that follows a
+RATIO packet of 0x3000_0000, with no packet of two or more payload bytes
+between them, left ``cfg_data`` at 0x3000_0001. Any other ``CLEAR`` left the
+fields as they were, and at reset the fields were 0 in both releases.

@@ -29,26 +29,31 @@ absolute, and the latency from the input pins to the macro's data pins is a
 fixed 19 cycles plus the path's programmed delay D at every ratio
 (section 14.4).
 
-This is release 1.2. Sections 2 to 12 specify release 1.0,
-on which the later releases are built, and sections 13 and 14 give what each
-later release changes. In the strip of releases 1.0 and 1.1 most of the top's
-logic stands in the input region at the bottom edge and every partition
-registers the lanes that cross it. The releases are compared in the next
-table, and ``make RELEASE=1.0`` or ``make RELEASE=1.1`` builds an earlier one.
-Release 1.3, the default build, adds the CLEAR packet to release 1.2 as an
-ECO on its routed top (section 14.10), and ``make RELEASE=1.2`` builds
-release 1.2 alone.
+Sections 2 to 12 specify release 1.0, on which the later releases are
+built, and sections 13 to 15 give what each later release changes. In the
+strip of releases 1.0 and 1.1 most of the top's logic stands in the input
+region at the bottom edge and every partition registers the lanes that cross
+it. The releases are compared in the next table, and ``make RELEASE=1.0`` or
+``make RELEASE=1.1`` builds an earlier one.
+Release 1.3 adds the CLEAR packet to release 1.2 as an ECO on its routed
+top (section 14.10), and release 1.4, the default build, implements release
+1.3 again from RTL for lower power (section 15). ``make RELEASE=1.3`` and
+``make RELEASE=1.2`` build those releases.
 
-=======  =====  ======================  =====================  =======  ========
-Release  Paths  Arrangement             Sign-off levels        Latency  Sections
-=======  =====  ======================  =====================  =======  ========
-1.0      4      Strip, one path per     ``pathgroup``,         19 + D   2 to 12
+=======  =====  ======================  ======================  =======  ========
+Release  Paths  Arrangement             Sign-off levels         Latency  Sections
+=======  =====  ======================  ======================  =======  ========
+1.0      4      Strip, one path per     ``pathgroup``,          19 + D   2 to 12
                 partition               ``londrina``
-1.1      8      Strip, two paths per    ``pathgroup_dual``,    20 + D   13
+1.1      8      Strip, two paths per    ``pathgroup_dual``,     20 + D   13
                 partition               ``londrina_dual``
-1.2      8      North, two paths per    ``pathgroup_north``,   19 + D   14
+1.2      8      North, two paths per    ``pathgroup_north``,    19 + D   14
                 partition               ``londrina_north``
-=======  =====  ======================  =====================  =======  ========
+1.3      8      North, ECO on release   ``pathgroup_north``,    19 + D   14.10
+                1.2                     ``londrina_north_eco``
+1.4      8      North, clock gates on   ``pathgroup_lp``,       19 + D   15
+                idle banks              ``londrina_lp``
+=======  =====  ======================  ======================  =======  ========
 
 The names in the next table are used by the sign-off limits and are kept in
 the RTL, the constraints and the layout.
@@ -1249,7 +1254,7 @@ with the function, arithmetic, 16 SRAMs, clock, modes and top ports of
 release 1.1. It is release 1.2: ``make RELEASE=1.2`` builds it into
 ``build/north`` with the sign-off levels of the next table, and
 ``make RELEASE=1.1`` and ``make RELEASE=1.0`` build the earlier releases.
-Release 1.3 (section 14.10), the default build, changes its top by an ECO.
+Release 1.3 (section 14.10) changes its top by an ECO.
 
 ==============================  ==============================================
 Level                           Contents
@@ -1733,3 +1738,305 @@ Figure               Bound    Derivation
 
 Latency, throughput, outline, pins and die area are those of release 1.2, and
 are measured again on the ECO's layout.
+
+
+15. Power recovery (release 1.4)
+================================
+
+15.1 Build and sources
+----------------------
+
+Release 1.4 is release 1.3 (section 14.10) implemented again from RTL for
+lower power. Register banks that load in few cycles are clocked through
+gates, a disabled path's delay line makes no reads, and the north region's
+broadcast register holds the lane's configuration fields between writes.
+Both levels are synthesized and laid out again, and each must draw at least
+10 % less than release 1.3 on what is not the DAC macro (section 15.10). The
+sign-off levels are given in the next table.
+
+==============================  ==============================================
+Level                           Contents
+==============================  ==============================================
+``pathgroup_lp``                Module ``pathgroup`` at two paths with
+                                feedthrough lanes, instances ``u_pg0``
+                                (bottom) to ``u_pg3`` (top). Power is
+                                measured on ``u_pg3``.
+``londrina_lp``                 Module ``londrina`` at eight paths, with the
+                                bottom row, the north region and ``u_dac``
+==============================  ==============================================
+
+The partition's power is measured on ``u_pg3``, because ``u_pg3`` passes 192
+live result bits through every feedthrough of the result lane while
+``u_pg0`` passes three constant slots. Its figure bounds every copy, and the
+top counts each copy at that figure (review row P2).
+
+``make`` builds release 1.4 into ``build/lp``, and ``make RELEASE=1.3`` and
+earlier build the earlier releases unchanged. The changed modules are in
+``rtl/lp``: ``pathgroup``, ``poly_upsampler``, ``cubic_interp``,
+``delay_line``, ``londrina``, ``pkt_decoder``, ``resampler``,
+``status_source`` and ``status_output``. They start from release 1.3's RTL, which is release 1.2's
+with the ECO's RTL patch applied, and every other module is shared. The
+stage scripts and settings of release 1.4 are in ``flow/lp``. No file that
+builds releases 1.0 to 1.3 changes in what it builds (review row P1).
+The bench, the cases and the model are release 1.3's, that is the committed
+files with the ECO's model, bench and cases patches applied to a copy, and
+they are used unchanged. Power is measured on the locked ``workload`` case.
+
+15.2 Baseline
+-------------
+
+Release 1.3 is measured again by the sign-off's power on the workload case
+at the signed-off period, with the partition on ``u_pg3`` and on each other
+copy, and with the top counting every copy at one copy's figure. The figures
+come from the runs of the run record Power breakdown of release 1.3 and are
+given in the next table in the sign-off's groups.
+
+==============================  =========  ========  ==========  =========  =============
+Part                            Total      SRAMs     Clock tree  Registers  Combinational
+==============================  =========  ========  ==========  =========  =============
+Partition, on ``u_pg3``         39.50 mW   16.80 mW  4.29 mW     11.00 mW   7.41 mW
+Partition, on ``u_pg0``         37.01 mW   16.90 mW  3.91 mW     10.21 mW   5.99 mW
+Top's own logic                 18.70 mW             4.04 mW     10.57 mW   4.08 mW
+DAC macro                       24.0 mW
+Channel, copies on ``u_pg3``    200.68 mW
+Channel, copies on ``u_pg0``    190.73 mW
+==============================  =========  ========  ==========  =========  =============
+
+The copies draw 37.01 mW (``u_pg0``) to 39.50 mW (``u_pg3``). Of the 2.49 mW
+between them, 1.81 mW is in the interpolators, because the workload enables
+the paths of ``u_pg3`` longer than those of ``u_pg0``, and 0.34 mW is in the
+lanes. The SRAMs serve the
+function in every cycle (section 6.2) and are not recovered. A cut of 10 %
+of what is not the DAC macro is 3.95 mW of the partition on ``u_pg3``,
+17.67 mW of the channel and, with every copy at its own 10 %, 1.87 mW of the
+top's own logic.
+
+15.3 Gated banks
+----------------
+
+The banks were chosen from the measured breakdown of release 1.3 (review
+row P3). Each bank in the next tables is clocked through a gate of its own,
+and its hold multiplexer is removed. A bank's power is the sum over its flops
+of the sign-off's per-instance power of release 1.3 in the runs of the run
+record Power breakdown of release 1.3, and its saving on the workload is
+about that figure, less the power of its gate. The partition's banks are
+given per path p, in ``u_upsampler.g_path[p]`` (``point_count`` in
+``u_upsampler.g_point[p]``), ``g_path[p]`` and ``g_path[p].u_interp``, with
+their flops and their power on ``u_pg3`` for both paths.
+
+=====================  ====================  ==================  ========  ============================  =======
+Gate                   Bank                  Module              Flops     Enable (load condition)       Power
+=====================  ====================  ==================  ========  ============================  =======
+``u_gate_window``      ``window``            ``poly_upsampler``  2 x 256   A trajectory read returns     2.62 mW
+                                                                           for the enabled path
+                                                                           (``take``)
+``u_gate_issued``      ``issued_count``      ``poly_upsampler``  2 x 8     Restart, or a trajectory      0.09 mW
+                                                                           read granted to the path
+``u_gate_returned``    ``returned_count``,   ``poly_upsampler``  2 x 9     Restart, or ``take``          0.10 mW
+                       ``window_loaded``
+``u_gate_point``       ``point_count``       ``poly_upsampler``  2 x 13    Restart, or a point issued    0.15 mW
+                                                                           for the path
+``u_gate_config``      ``path_enable``,      ``pathgroup``       2 x 41    A configuration write to the  0.46 mW
+                       ``delay``, ``gain``,                                path (``path_hit``)
+                       ``step``
+``u_gate_gain``        ``gain_hold``,        ``cubic_interp``    2 x 32    ``phase_third``, one cycle    0.12 mW
+                       ``gain_used``                                       in four
+``u_gate_tap_next``    ``tap_next_i``,       ``cubic_interp``    2 x 32    ``phase_second``, one cycle   0.11 mW
+                       ``tap_next_q``                                      in four
+``u_gate_tap``         ``tap_i``, ``tap_q``  ``cubic_interp``    2 x 32    Restart, or a tap update      0.11 mW
+=====================  ====================  ==================  ========  ============================  =======
+
+The top's banks are given in the next table. The buffer's gates are in
+``u_resampler.g_entry[s]``, one for each of the 16 entries, and the payload's
+in ``u_pkt_decoder.g_payload[b]``, one for each byte. Synthesis of release
+1.3 kept 31 flops of ``ratio`` and of ``step_ratio``, because bit 31 of a
+legal ratio is always 0.
+
+=====================  ====================  ==================  ========  ============================  =======
+Gate                   Bank                  Module              Flops     Enable (load condition)       Power
+=====================  ====================  ==================  ========  ============================  =======
+``u_gate_buffer``      ``buffer[s]``         ``resampler``       16 x 24   A word is written into entry  1.86 mW
+                                                                           s (``accept`` with
+                                                                           ``write_slot`` at s)
+``u_gate_step_ratio``  ``step_ratio``        ``resampler``       31        The cycle after a ratio       0.18 mW
+                                                                           write (``ratio_written``)
+``u_gate_header``      ``packet_type``,      ``pkt_decoder``     8         A header byte                 0.04 mW
+                       ``packet_path``                                     (``is_header``)
+``u_gate_payload``     ``payload[b]``        ``pkt_decoder``     5 x 8     Payload byte b                0.21 mW
+                                                                           (``is_payload`` with
+                                                                           ``byte_count`` at b)
+``u_gate_ratio``       ``ratio``             ``pkt_decoder``     31        A ratio write                 0.18 mW
+                                                                           (``write_ratio``)
+``u_gate_cfg_fields``  ``cfg_path``,         ``pkt_decoder``     47        A lane write                  0.26 mW
+                       ``cfg_target``,                                     (``write_lane``, the next
+                       ``cfg_index``,                                      state of ``cfg_valid``)
+                       ``cfg_data``
+=====================  ====================  ==================  ========  ============================  =======
+
+The partition has 16 new gates beside the two datapath gates of section 8.4,
+and the top has 25. The gated banks drew 3.76 mW of ``u_pg3`` and 2.73 mW of
+the top's own logic in release 1.3. The top's banks exceed the 1.87 mW of
+section 15.2. The partition's fall 0.19 mW short of its 3.95 mW, and the
+interpolator's banks, which their path's gate already stops while the path
+is disabled, save less than their figure. The partition is expected to reach
+its goal with the delay-line reads of section 15.6 (an estimated 5.0 mW),
+the switching power of the gated flops' clock pins (about 0.4 mW on
+``u_pg3`` by the run record) and the idle tree below each gate, which the
+bank figures leave out.
+
+15.4 Gates
+----------
+
+Every gate is the ``clock_gate`` wrapper of section 2.1 around
+``sg13g2_slgcp_1``. Its enable is the bank's existing load condition, as
+given in section 15.3, and its test enable is ``scan_en``, so every gate is
+open in ``shift`` and the scan chains are unchanged. Every gate is also open
+while its level's local reset is asserted, because a random start state can
+hold that reset low with no falling edge, and a closed gate would then leave
+its bank uncleared.
+
+The configuration gates (``u_gate_config`` and every gate at the top) hang
+from the free clock. None hangs below a path's datapath gate of section 8.4,
+because a disabled path must still take the write that enables it (review
+row P6). The interpolator's three gates hang below the path's datapath gate,
+since their banks belong to the fading arithmetic that a disabled path
+stops.
+
+The ``bc_in`` capture register of every partition stays on the free clock. A
+gate there would take ``bc_in_cfg_valid`` as its enable, which reaches
+``u_pg0`` at up to 4.80 ns after three feedthroughs (section 14.6), and would
+have to meet a clock-gating setup at the gate's clock pin, about 1 ns ahead
+of the bank's (the gate's 0.63 to 0.83 ns into its bank at the slow corner,
+plus its setup). No partition budget covers that check (review row P5).
+
+15.5 Configuration fields held at their source
+----------------------------------------------
+
+Between writes the north region's broadcast register holds ``cfg_path``,
+``cfg_target``, ``cfg_index`` and ``cfg_data`` at the values of the last
+write. Its 47 field bits are clocked through ``u_gate_cfg_fields``, whose
+enable ``write_lane`` is the next state of ``cfg_valid``, so the fields
+change only in the cycle in which ``cfg_valid`` is set. The partitions read
+the fields only with ``cfg_valid``.
+
+In release 1.3 the fields already held the last write's values, except after
+a ``CLEAR`` whose word lay in the RATIO range. Such a ``CLEAR`` loaded them
+with ``cfg_valid`` low (Interface Specification, section 14). Release 1.4
+leaves the ``CLEAR`` out of ``write_lane``, so the field bits along the strip
+and in every partition's ``bc_in`` register toggle only at writes. The
+workload has no ``CLEAR``, so on the workload this measure saves the field
+register's own clock, and the lane's activity is that of release 1.3.
+
+15.6 Delay-line reads
+---------------------
+
+The read port of each delay line is enabled only while its path's enable
+register is 1, so a disabled path's delay line writes every sample and makes
+no read. Its read register then holds 0 instead of the sample D + 1 samples
+back. The multiplier forms zero products while the path is disabled, so that
+sample never reaches a result. After an enabling write the read register
+holds 0 in local cycles e and e + 1 and the delayed sample from e + 2, while
+the tap register stays 0 until u_0, at least e + 160 (section 5.6). The
+cycle relations of section 5.6 are therefore unchanged, and the read
+register is still 0 until D + 1 samples have been written since reset.
+
+The delay lines' macros drew 16.46 mW of ``u_pg3`` in release 1.3, because
+each line read in almost every cycle. By the macro's typical Liberty (26.0 pJ
+per read) and the workload's enable duty, an idle read port saves about
+5.0 mW on ``u_pg3``, whose paths are disabled for 73 % and 66 % of the run.
+That figure is an estimate from the run record, since the sign-off's power
+gives each macro one figure.
+
+15.7 Banks that keep their value in idle cycles
+-----------------------------------------------
+
+In release 1.3 every bank of section 15.3 but ``step_ratio`` and the lane's
+field register loaded only under its enable and held its value through a
+multiplexer in every other cycle. For those banks the gate only replaces the
+multiplexer, so they hold the same values in every cycle as in release 1.3,
+and no reader is affected. The next table gives the two other banks with the
+reason that no reader sees a difference.
+
+==================================  ==================================================
+Bank                                Cycles in which it now holds
+==================================  ==================================================
+``u_resampler.step_ratio``          Release 1.3 loaded ``ratio`` into it on every
+                                    edge. ``ratio`` changes only at a ratio write, so
+                                    a copy loaded in the cycle after each write
+                                    (``ratio_written``) has the same value in every
+                                    cycle as release 1.3's.
+``u_pkt_decoder.cfg_*``             The fields hold through a ``CLEAR`` that loaded
+                                    them in release 1.3 (section 15.5), with
+                                    ``cfg_valid`` low. A partition decodes a write
+                                    only with ``cfg_valid`` (``path_hit``), and the
+                                    trajectory and coefficient memories take
+                                    ``cfg_index`` and ``cfg_data`` only with their
+                                    write enables, so no reader sees the difference.
+==================================  ==================================================
+
+15.8 Clock tree
+---------------
+
+Each gate is a node of the clock tree. The placer puts it near its bank, and
+the tree below it has the buffers that its fanout and the slew limit need,
+since Liberty's fanout limit of 8 on IHP holds on the clock too. A window
+gate drives 256 flops, so its branch has at least 32 leaf buffers. The
+gate's enable is timed to the gate's clock pin in both modes, by
+clock-gating setup and hold, and the hold of a gated bank is checked with
+its gate's insertion. The partition's insertion changes, so its timing views
+are rebuilt and the top balances the four partition clock pins again within
+0.1 ns (section 8.1).
+
+15.9 Unchanged from release 1.3
+-------------------------------
+
+The ports and pin sides of both levels, the lanes and their budgets
+(section 14.6), the memories and their contents (a delay line's read enable
+aside, section 15.6), the clock, the modes, the timing targets and
+the floorplan arrangement of section 14.5 are release 1.3's. The latency
+stays at most 20 cycles plus the programmed delay, and the function is
+release 1.3's at every pin but the configuration field bits between writes
+(section 15.5). The outline is derived again from the new cell area, at
+54 % of the partition's placeable area (section 9.2) and 50 % of the top's
+free area (section 14.5), within the die-area goals of the north levels,
+1,383,000 um^2 for the partition and 6,305,000 um^2 for the strip.
+
+15.10 Power goals
+-----------------
+
+The power goals join the limits of both levels at release 1.4's RTL freeze,
+from the baseline of section 15.2. With P_pg the partition's power of release
+1.3 on ``u_pg3`` and P_ch release 1.3's channel with every copy at P_pg, they
+are
+
+  P(``pathgroup_lp``) <= 0.9 x P_pg = 0.9 x 39.50 mW = 35.55 mW
+
+  P(``londrina_lp``) <= 24.0 mW + 0.9 x (P_ch - 24.0 mW)
+  = 24.0 mW + 0.9 x 176.68 mW = 183.01 mW
+
+where 24.0 mW is the DAC macro. The figures are those of the run record
+Power breakdown of release 1.3 (P_ch = 200.68 mW). The top counts each copy
+at ``pathgroup_lp``'s figure, which is measured on ``u_pg3``.
+
+15.11 Verification
+------------------
+
+The locked bench and cases pass cycle for cycle on release 1.4's RTL and on
+its synthesized and final netlists, with the model of release 1.3. Beside
+the bench, in files of their own, stand the following properties.
+
+* For each gate, a two-sided property that the gate is open exactly when its
+  load condition holds, its local reset is asserted or ``scan_en`` is high.
+* For each held register of section 15.7, a property that it changes only in
+  cycles with its valid (``ratio_written`` for ``step_ratio``, ``cfg_valid``
+  for the lane's fields).
+
+The properties run in the RTL and mutant runs and not in the netlist runs,
+because they name RTL signals that the netlists do not keep. Each gate's
+property and the fields' property are seen to fail once with the gate
+forced open. The property of ``step_ratio`` cannot fail that way, because a
+copy loaded on every edge has the same value, and its gate's property
+covers it. A mutant that only forces a gate open changes power alone, and
+the gate's property kills it. A gate that stays
+closed in ``shift`` fails the scan shift simulation, which covers the test
+enable terms (review row P4).
