@@ -77,3 +77,20 @@ reason = "lock-up latches where the top's scan chains cross into and out of the 
 # main rules run in full.
 [decks]
 extra_rules = false
+
+# ---- clock gate properties --------------------------------------------------
+# The bench again, with release 1.4's gate and held-register properties
+# bound into the RTL by name. The sign-off runs it in the coverage and mutant
+# checks only, never on the netlists, which keep none of those names. The
+# mutant runs simulate the whole channel as a flat netlist, so no property
+# is bound there.
+[[extra_bench]]
+top      = "londrina_tb"
+files    = ["views/dacser/dacser_pkg.sv", "views/dacser/dacser_model.sv", "build/lp/src/tb/*.sv",
+            "tb/lp/*.sv"]
+plusargs = ["+test=workload,ratio_half +cases=build/lp/src/tests/cases/north",
+            "+test=path_enable +cases=build/lp/src/tests/cases/north",
+            "+test=packets,coef_error_0,coef_error_1,coef_error_2 +cases=build/lp/src/tests/cases/north",
+            "+test=reset_mid,clear_reset,clear_first +verilator+rand+reset+2 +verilator+seed+5 +cases=build/lp/src/tests/cases/north",
+            "+test=restarts,underrun,input_lost +cases=build/lp/src/tests/cases/north",
+            "+test=clear_traffic +cases=build/lp/src/tests/cases/north"]

@@ -108,3 +108,24 @@ input_ns  = [0.0, 4.5]
 output_ns = [0.0, 4.5]
 driver    = "sg13g2_buf_4"
 load_ff   = 20
+
+# ---- clock gate properties --------------------------------------------------
+# The bench again, with release 1.4's gate and held-register properties
+# bound into the RTL by name. The sign-off runs it in the coverage and mutant
+# checks only, never on the netlists, which keep none of those names. The
+# mutant runs simulate the partition as a flat netlist, so only the top's
+# properties are bound there.
+[[extra_bench]]
+top      = "londrina_tb"
+files    = ["rtl/common/sync2.sv", "rtl/top/dac_if.sv", "rtl/top/dacser.sv", "rtl/top/farrow.sv",
+            "rtl/top/link_rx.sv", "rtl/north/link_register.sv", "rtl/lp/londrina.sv",
+            "rtl/north/result_register.sv", "rtl/lp/status_output.sv", "rtl/lp/status_source.sv",
+            "rtl/top/path_sum.sv", "rtl/lp/pkt_decoder.sv", "rtl/lp/resampler.sv",
+            "views/dacser/dacser_pkg.sv", "views/dacser/dacser_model.sv", "build/lp/src/tb/*.sv",
+            "tb/lp/*.sv"]
+plusargs = ["+test=workload,ratio_half +cases=build/lp/src/tests/cases/north",
+            "+test=path_enable +cases=build/lp/src/tests/cases/north",
+            "+test=packets,coef_error_0,coef_error_1,coef_error_2 +cases=build/lp/src/tests/cases/north",
+            "+test=reset_mid,clear_reset,clear_first +verilator+rand+reset+2 +verilator+seed+5 +cases=build/lp/src/tests/cases/north",
+            "+test=restarts,underrun,input_lost +cases=build/lp/src/tests/cases/north",
+            "+test=clear_traffic +cases=build/lp/src/tests/cases/north"]
