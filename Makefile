@@ -293,6 +293,7 @@ include flow/flat_timing.mk
 include flow/power.mk
 ifeq ($(LOW_POWER),1)
 include flow/lp/checks.mk
+include flow/lp/properties.mk
 endif
 
 # ---- default -------------------------------------------------------------------
