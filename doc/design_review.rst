@@ -412,16 +412,17 @@ P3    The coefficient memory serves 16 reads    moderate  The banks are chosen f
       the largest step (about 1.5 mW of
       clock-pin power), was not named.
 P4    Every gate is open during reset, so an    moderate  One two-sided property per gate (open     gate and held-register
-      assertion that a gate opens only in                 exactly when its load condition holds,    properties in the RTL and
-      cycles in which its bank loads fires in             reset is asserted or ``scan_en`` is       mutant runs, the mutant
-      the first reset cycle of every test, and            high) and one per held register, in       draws of both levels, the
-      read as "is clocked" it always holds.               files of their own, run in the RTL and    scan shift simulation
-      Assertions on RTL names cannot elaborate            mutant runs only. The scan shift
-      in the netlist runs. Mutants on a gate's            simulation covers the test-enable terms.
-      reset and test-enable terms were not                Each bank that now holds in idle cycles
-      covered, and a gated bank that formerly             is named with the reason that nothing
-      loaded every cycle is not equivalent to             reads it then (sections 15.7 and 15.11).
-      the old one.
+      assertion that a gate opens only in                 exactly when its load condition holds,    properties on the RTL
+      cycles in which its bank loads fires in             reset is asserted or ``scan_en`` is       (``make properties``), each
+      the first reset cycle of every test, and            high) and one per held register, in       seen to fail with its gate
+      read as "is clocked" it always holds.               files of their own, run on the RTL only.  forced open (``make
+      Assertions on RTL names cannot elaborate            The scan shift simulation covers the      properties-bad``), the
+      in the netlist runs. Mutants on a gate's            test-enable terms.
+      reset and test-enable terms were not                Each bank that now holds in idle cycles   mutant draws of both levels,
+      covered, and a gated bank that formerly             is named with the reason that nothing     the scan shift simulation;
+      loaded every cycle is not equivalent to             reads it then (sections 15.7 and 15.11).  the sign-off's mutant runs
+      the old one.                                                                                  bind no property (section
+                                                                                                    15.11)
 P5    A gate on the partition's ``bc_in``       moderate  The ``bc_in`` capture stays on the free   partition sign-off timing
       capture took ``bc_in_cfg_valid`` as its             clock, and the north region's broadcast   with the feedthrough
       enable, which reaches ``u_pg0`` after               register holds the 47 configuration       budgets, flat timing of both

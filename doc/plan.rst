@@ -2031,12 +2031,20 @@ the bench, in files of their own, stand the following properties.
   cycles with its valid (``ratio_written`` for ``step_ratio``, ``cfg_valid``
   for the lane's fields).
 
-The properties run in the RTL and mutant runs and not in the netlist runs,
-because they name RTL signals that the netlists do not keep. Each gate's
-property and the fields' property are seen to fail once with the gate
-forced open. The property of ``step_ratio`` cannot fail that way, because a
-copy loaded on every edge has the same value, and its gate's property
-covers it. A mutant that only forces a gate open changes power alone, and
-the gate's property kills it. A gate that stays
-closed in ``shift`` fails the scan shift simulation, which covers the test
-enable terms (review row P4).
+The properties name RTL signals, so they run only where the modules are
+RTL. The sign-off runs them as an extra bench in its coverage and mutant
+checks, and never on the netlists, which keep none of those names. Its
+mutant runs simulate the mutated level as one flattened netlist with its
+internal names replaced, so the properties bind nothing there, and a mutant
+that only forces a gate open is caught only where it changes an output or
+is replaced by the sign-off's proof that it changes none. The properties
+are therefore run on the RTL by ``make properties``, and ``make
+properties-bad`` forces each of the 14 kinds of gate open in a copy of the
+RTL, one run each, and passes only if every run fails on the forced gate's
+own property. The fields' property fails with its gate. The property of
+``step_ratio`` cannot fail that way, because a copy loaded on every edge has
+the same value, and its gate's property covers it. The locked bench alone
+still passes with five of the gates forced open (``cfg_fields``, ``ratio``,
+``step_ratio``, ``gain`` and ``tap_next``), which is the case that the
+properties are there for. A gate that stays closed in ``shift`` fails the
+scan shift simulation, which covers the test enable terms (review row P4).
