@@ -122,6 +122,8 @@ TOP_MODULES  := rtl/common/clock_gate.sv rtl/lp/londrina.sv rtl/north/link_regis
                 rtl/lp/status_output.sv rtl/lp/status_source.sv rtl/lp/pkt_decoder.sv rtl/lp/resampler.sv
 TOP_REPLACED := rtl/top/londrina.sv rtl/top/status.sv rtl/top/pkt_decoder.sv rtl/top/resampler.sv
 TOP_VARIANT  := flow/lp
+PG_SCAN      := flow/lp/pathgroup_scan.tcl
+PG_SCAN_EXTRA := flow/lp/scan_reset.tcl
 SOURCE_ROOT  := $(BUILD)/src
 endif
 PG_LEVEL     := pathgroup$(LEVEL_SUFFIX)
@@ -172,6 +174,8 @@ PG_SDC        ?= constraints/pathgroup_func.sdc
 PG_ENV        := DESIGN=pathgroup RESULTS_DIR=$(PG) SDC_FILE=$(PG_SDC) PARTITION_WIDTH=$(PG_WIDTH) \
                  LOWER_PAIR="$(PG_PAIR)" SETUP_MARGIN=$(PG_MARGIN) PARTITION_LANES=$(PG_LANES) \
                  PARTITION_ALLOWANCE=$(PG_ALLOWANCE) $(if $(PG_RC),RC_CORNERS=$(PG_RC))
+PG_SCAN       ?= flow/pathgroup/scan.tcl
+PG_SCAN_EXTRA ?=
 FLOW_SETTINGS := flow/common/settings.tcl
 STAGE_COMMON  := $(FLOW_SETTINGS) tools/tools.mk $(PG_SDC)
 
@@ -205,10 +209,10 @@ $(PG)/1_floorplan.odb: $(PG)/1_floorplan.md5
 	$(call run_stage,1_floorplan,$(LAYOUT_RUN) flow/pathgroup/floorplan.tcl)
 
 $(PG)/2_scan.md5: $(PG)/1_floorplan.odb FORCE
-	$(call stamp,$< $(STAGE_COMMON) flow/pathgroup/scan.tcl flow/common/scan_swap.tcl)
+	$(call stamp,$< $(STAGE_COMMON) $(PG_SCAN) flow/common/scan_swap.tcl $(PG_SCAN_EXTRA))
 
 $(PG)/2_scan.odb: $(PG)/2_scan.md5
-	$(call run_stage,2_scan,$(LAYOUT_RUN) flow/pathgroup/scan.tcl)
+	$(call run_stage,2_scan,$(LAYOUT_RUN) $(PG_SCAN))
 
 $(PG)/3_pdn.md5: $(PG)/2_scan.odb FORCE
 	$(call stamp,$< $(STAGE_COMMON) flow/pathgroup/pdn.tcl)

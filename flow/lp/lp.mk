@@ -26,3 +26,8 @@ $(LP_SRC)/patched: $(LP_SRC)/patched.md5
 lp-source: $(LP_SRC)/patched
 
 .PHONY: lp-source
+
+# ---- layout ---------------------------------------------------------------------
+# The top's scan stage also sources the reset flops' restore, so it belongs
+# to every top stage's inputs.
+TOP_SETTINGS += flow/lp/scan_reset.tcl
