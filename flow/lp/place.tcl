@@ -84,6 +84,64 @@ dict for {name inst} $bottom_cells {
 }
 puts "regions     [dict size $bottom_cells] cells fenced in the bottom row"
 
+# The registers that launch the broadcast lane into u_pg3 and the link
+# register belong over u_pg3's lane pins, within the floorplan's 200 um to
+# either side and in depth. Left free, a few of them went up to 14 um
+# beyond it (run lp-top-route-6), and fenced, they kept the path sum out of
+# its place beside the macro (run lp-top-route-7). A register that global
+# placement leaves outside a band of 190 um is therefore moved to its
+# nearest edge. Legalization still moved one 4 um past the 200 um (run
+# lp-top-route-8). A band of 170 um kept every register inside, but its
+# placement left nine routing faults at partition pins that no reroute
+# cleared (run lp-top-route-9).
+set lane_reach [expr {round(190.0 * [$block getDbUnitsPerMicron])}]
+set upper [lindex $partitions 0]
+foreach inst $partitions {
+  if {[[$inst getBBox] yMin] > [[$upper getBBox] yMin]} {
+    set upper $inst
+  }
+}
+proc launching_flop {net} {
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_*dfrbp* $master]} {
+      return $inst
+    }
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} {
+      return NULL
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return NULL
+}
+set lane_x1 [$die xMax]
+set lane_x2 [$die xMin]
+set lane_cells {}
+foreach iterm [$upper getITerms] {
+  set pin [[$iterm getMTerm] getName]
+  if {![string match bc_in_* $pin] && ![string match link_out_* $pin]} {
+    continue
+  }
+  set lane_x1 [expr {min($lane_x1, [[$iterm getBBox] xMin])}]
+  set lane_x2 [expr {max($lane_x2, [[$iterm getBBox] xMax])}]
+  if {[string match bc_in_* $pin] && [set flop [launching_flop [$iterm getNet]]] ne "NULL"} {
+    dict set lane_cells [$flop getName] $flop
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match {u_link_register.*} [$inst getName]] && [[$inst getMaster] isSequential]} {
+    dict set lane_cells [$inst getName] $inst
+  }
+}
+set lane_y1 [expr {[[$upper getBBox] yMax] + round(15.0 * [$block getDbUnitsPerMicron])}]
+set lane_box [list [expr {max([$die xMin], $lane_x1 - $lane_reach)}] $lane_y1 \
+  [expr {min([$die xMax], $lane_x2 + $lane_reach)}] [expr {$lane_y1 + $lane_reach}]]
+
 # ---- placement ---------------------------------------------------------------
 # The north region is about half full of cells after repair by design, so
 # the placer spreads them at that density rather than packing them.
@@ -91,6 +149,19 @@ global_placement -routability_driven -density 0.60
 
 odb::dbGroup_destroy $bottom_group
 odb::dbRegion_destroy $bottom_region
+
+lassign $lane_box box_x1 box_y1 box_x2 box_y2
+set moved_lane 0
+dict for {name inst} $lane_cells {
+  set box [$inst getBBox]
+  set x [expr {min(max([$box xMin], $box_x1), $box_x2 - [$box getDX])}]
+  set y [expr {min(max([$box yMin], $box_y1), $box_y2 - [$box getDY])}]
+  if {$x != [$box xMin] || $y != [$box yMin]} {
+    $inst setLocation $x $y
+    incr moved_lane
+  }
+}
+puts "lane        [dict size $lane_cells] lane registers, $moved_lane moved into the band over u_pg3's lane pins"
 
 # ---- nets across the partitions ----------------------------------------------
 # The partitions' reset, scan enable and test mode climb the strip beside the
