@@ -35,6 +35,24 @@ londrina_dual,setup_slack_ns,0.25167
 londrina_dual,synth_cells,14373
 londrina_dual,timed_endpoints,11461
 londrina_dual,wire_length_um,683139
+londrina_lp,bench_cycles,11869
+londrina_lp,bench_latency_excess_cycles,19
+londrina_lp,bench_samples_per_kcycle,1000
+londrina_lp,bench_steady_from_ns,56496.2
+londrina_lp,bench_steady_to_ns,66146.1
+londrina_lp,cell_area_um2,264077
+londrina_lp,core_area_um2,6.17964e+06
+londrina_lp,die_area_um2,6.17964e+06
+londrina_lp,excepted_endpoints,4
+londrina_lp,exceptions,6
+londrina_lp,hold_slack_ns,0.090072
+londrina_lp,max_delays_ns,7.272
+londrina_lp,period_ns,7.272
+londrina_lp,power_mw,147.938
+londrina_lp,setup_slack_ns,0.199415
+londrina_lp,synth_cells,15336
+londrina_lp,timed_endpoints,12445
+londrina_lp,wire_length_um,722701
 londrina_north,bench_cycles,11869
 londrina_north,bench_latency_excess_cycles,19
 londrina_north,bench_samples_per_kcycle,1000
@@ -105,6 +123,23 @@ pathgroup_dual,setup_slack_ns,0.310983
 pathgroup_dual,synth_cells,31099
 pathgroup_dual,timed_endpoints,20966
 pathgroup_dual,wire_length_um,1.81685e+06
+pathgroup_lp,bench_cycles,11869
+pathgroup_lp,bench_latency_excess_cycles,19
+pathgroup_lp,bench_samples_per_kcycle,1000
+pathgroup_lp,bench_steady_from_ns,56496.2
+pathgroup_lp,bench_steady_to_ns,66146.1
+pathgroup_lp,cell_area_um2,487168
+pathgroup_lp,core_area_um2,1.33985e+06
+pathgroup_lp,die_area_um2,1.35444e+06
+pathgroup_lp,excepted_endpoints,0
+pathgroup_lp,exceptions,2
+pathgroup_lp,hold_slack_ns,0.105999
+pathgroup_lp,period_ns,7.272
+pathgroup_lp,power_mw,26.9953
+pathgroup_lp,setup_slack_ns,0.249534
+pathgroup_lp,synth_cells,30134
+pathgroup_lp,timed_endpoints,19710
+pathgroup_lp,wire_length_um,1.7955e+06
 pathgroup_north,bench_cycles,11869
 pathgroup_north,bench_latency_excess_cycles,19
 pathgroup_north,bench_samples_per_kcycle,1000
