@@ -30,6 +30,20 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.20
 repair_timing -hold  -hold_margin  0.05
+
+# ---- link inputs ---------------------------------------------------------------
+# Flat timing counts the link's input delay from the register nearest the
+# mean arrival of every register of the channel. With the gates, that mean
+# lies in the partitions, 0.14 ns ahead of the bottom row's tree at the fast
+# corner, where the top's own constraints count from the top's mean, so the
+# link registers missed hold flat by up to 0.022 ns (run lp-checks-2). Each
+# link register's data pin therefore gets a delay cell. The link's setup
+# has more than 3 ns to spare.
+foreach pin [get_pins {u_link_rx.*/D}] {
+  set name [regsub -all {[^A-Za-z0-9]+} [get_full_name [get_cells -of_objects $pin]] _]
+  insert_buffer -load_pins $pin -buffer_cell sg13g2_dlygate4sd1_1 \
+    -buffer_name hold_link_$name -net_name hold_link_$name
+}
 detailed_placement
 
 set touched {}
