@@ -44,6 +44,16 @@ foreach pin [get_pins {u_link_rx.*/D}] {
   insert_buffer -load_pins $pin -buffer_cell sg13g2_dlygate4sd1_1 \
     -buffer_name hold_link_$name -net_name hold_link_$name
 }
+
+# The scan enable reaches the bottom row's scan flops in the same way, and
+# missed hold flat in shift by 0.038 ns at the status register (run
+# lp-checks-3), so each of their scan enable pins gets a delay cell too. The
+# scan enable has 10 ns of its 40 ns shift period as budget.
+foreach pin [get_pins {u_link_rx.*/SCE u_status_output.*/SCE}] {
+  set name [regsub -all {[^A-Za-z0-9]+} [get_full_name [get_cells -of_objects $pin]] _]
+  insert_buffer -load_pins $pin -buffer_cell sg13g2_dlygate4sd1_1 \
+    -buffer_name hold_scan_$name -net_name hold_scan_$name
+}
 detailed_placement
 
 set touched {}
