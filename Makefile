@@ -122,6 +122,11 @@ TOP_MODULES  := rtl/common/clock_gate.sv rtl/lp/londrina.sv rtl/north/link_regis
                 rtl/lp/status_output.sv rtl/lp/status_source.sv rtl/lp/pkt_decoder.sv rtl/lp/resampler.sv
 TOP_REPLACED := rtl/top/londrina.sv rtl/top/status.sv rtl/top/pkt_decoder.sv rtl/top/resampler.sv
 TOP_VARIANT  := flow/lp
+# The gates' trees come with the clock tree stage, so the top grows more
+# from placement to routing than the release 1.0 top that the check's own
+# placed target comes from: 245,880 um2 placed and 265,151 um2 routed (run
+# lp-top-route-13) put 50% after routing at 46.4% after placement.
+TOP_PLACED   := --placed-target 46.4
 PG_SCAN      := flow/lp/pathgroup_scan.tcl
 PG_SCAN_EXTRA := flow/lp/scan_reset.tcl
 SOURCE_ROOT  := $(BUILD)/src

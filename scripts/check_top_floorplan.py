@@ -448,8 +448,9 @@ def check_north(rule, args, dbu, die, components, pins, blockages, sizes, limits
     cell_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1]
                     for c in cells if not NOT_CELLS.match(c["master"]))
     utilization = 100.0 * cell_area / (free / dbu / dbu)
-    low = UTILIZATION_TARGET[args.stage] - UTILIZATION_TOLERANCE
-    high = UTILIZATION_TARGET[args.stage] + UTILIZATION_TOLERANCE
+    target = args.placed_target if args.stage == "placed" and args.placed_target else UTILIZATION_TARGET[args.stage]
+    low = target - UTILIZATION_TOLERANCE
+    high = target + UTILIZATION_TOLERANCE
     rule(low <= utilization <= high,
          f"utilization {utilization:.1f}% of the free area ({cell_area:.0f} of {free / dbu / dbu:.0f} um2 in the"
          f" bottom row and the north region less the macro and its halo, {args.stage} band {low:.1f} to"
@@ -522,6 +523,8 @@ def main():
     parser.add_argument("--channel-max", type=float, default=40.0)
     parser.add_argument("--halo", type=float, default=15.0)
     parser.add_argument("--dac-row", type=float, default=315.0)
+    parser.add_argument("--placed-target", type=float,
+                        help="placed utilization target in percent, for a build whose growth differs")
     parser.add_argument("--stage", choices=sorted(UTILIZATION_TARGET), required=True,
                         help="placed or routed, which sets the utilization band")
     parser.add_argument("--floorplan", choices=["strip", "north"], default="strip",
@@ -655,8 +658,9 @@ def main():
     cell_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1]
                     for c in cells if not NOT_CELLS.match(c["master"]))
     utilization = 100.0 * cell_area / (free / dbu / dbu)
-    low = UTILIZATION_TARGET[args.stage] - UTILIZATION_TOLERANCE
-    high = UTILIZATION_TARGET[args.stage] + UTILIZATION_TOLERANCE
+    target = args.placed_target if args.stage == "placed" and args.placed_target else UTILIZATION_TARGET[args.stage]
+    low = target - UTILIZATION_TOLERANCE
+    high = target + UTILIZATION_TOLERANCE
     rule(low <= utilization <= high,
          f"utilization {utilization:.1f}% of the free area ({cell_area:.0f} of {free / dbu / dbu:.0f} um2,"
          f" {args.stage} band {low:.1f} to {high:.1f}%)")

@@ -200,7 +200,7 @@ picture-londrina:   $(TOP)/placed.png
 # ---- checks ------------------------------------------------------------------
 check-floorplan-londrina: $(TOP)/6_stitch.odb
 	python3 scripts/check_top_floorplan.py --stage placed $(TOP)/6_stitch.def --settings $(TOP_FLOW)/settings.tcl \
-	    --floorplan $(FLOORPLAN) \
+	    --floorplan $(FLOORPLAN) $(TOP_PLACED) \
 	    --limits $(TOP_LIMITS) $(foreach lef,$(CELL_LEF) $(TOP_MACRO_LEFS),--lef $(lef))
 
 check-floorplan-londrina-routed: $(TOP)/final.def $(TOP)/$(TOP_ROUTED).odb
