@@ -40,19 +40,19 @@ londrina_lp,bench_latency_excess_cycles,19
 londrina_lp,bench_samples_per_kcycle,1000
 londrina_lp,bench_steady_from_ns,56496.2
 londrina_lp,bench_steady_to_ns,66146.1
-londrina_lp,cell_area_um2,264077
+londrina_lp,cell_area_um2,265151
 londrina_lp,core_area_um2,6.17964e+06
 londrina_lp,die_area_um2,6.17964e+06
 londrina_lp,excepted_endpoints,4
 londrina_lp,exceptions,6
-londrina_lp,hold_slack_ns,0.090072
+londrina_lp,hold_slack_ns,0.090022
 londrina_lp,max_delays_ns,7.272
 londrina_lp,period_ns,7.272
-londrina_lp,power_mw,147.938
-londrina_lp,setup_slack_ns,0.199415
+londrina_lp,power_mw,148
+londrina_lp,setup_slack_ns,0.199498
 londrina_lp,synth_cells,15336
 londrina_lp,timed_endpoints,12445
-londrina_lp,wire_length_um,722701
+londrina_lp,wire_length_um,735135
 londrina_north,bench_cycles,11869
 londrina_north,bench_latency_excess_cycles,19
 londrina_north,bench_samples_per_kcycle,1000
