@@ -193,6 +193,37 @@ run                      stage reached       WNS        TNS       hold      over
 ``eco-handoff-1``        hand-off            n/a        n/a       n/a       n/a       n/a    n/a
 ``make-default-1``       GDS (equal)         n/a        n/a       n/a       n/a       n/a    n/a
 ``ci-12``                CI (PASS, 790 s)    n/a        n/a       n/a       n/a       n/a    n/a
+``power-u-pg0-1`` to 3   power, 1.3 copies   n/a        n/a       n/a       n/a       n/a    n/a
+``power-top-u-pg3-1``    power, 1.3 top      n/a        n/a       n/a       n/a       n/a    n/a
+``lp-pg-route-1``        routing, ECO        +0.147     0.000     +0.053    0         0      n/a
+``lp-pg-signoff-1``      sign-off (record)   +0.249     0.000     +0.109    0         0      483,680
+``lp-top-route-1``       routing (FAIL)      n/a        n/a       n/a       n/a       472    n/a
+``lp-top-route-2``       routing (FAIL)      n/a        n/a       n/a       n/a       480    n/a
+``lp-top-route-3``       routing, ECO        +0.509     0.000     +0.098    0         3      n/a
+``lp-top-route-4``       routing, ECO        +0.241     0.000     +0.108    0         0      266,681
+``lp-checks-1``          own checks (FAIL)   n/a        n/a       n/a       n/a       n/a    n/a
+``lp-scan-mix-1`` to 3   scan shift          n/a        n/a       n/a       n/a       n/a    n/a
+``lp-top-route-5``       routing, ECO        +0.381     0.000     +0.102    0         0      266,688
+``lp-pg-route-2``        routing, ECO        +0.187     0.000     +0.062    0         0      487,168
+``lp-pg-signoff-4``      sign-off (PASS)     +0.250     0.000     +0.106    0         0      487,170
+``lp-power-u-pg0-1`` +2  power, 1.4 copies   n/a        n/a       n/a       n/a       n/a    n/a
+``lp-top-route-6``       routing, ECO        +0.655     0.000     +0.095    0         0      n/a
+``lp-top-route-7``       routing, ECO        +0.367     0.000     +0.104    0         0      265,623
+``lp-top-route-8``       routing, ECO        +0.287     0.000     +0.093    0         0      264,077
+``lp-top-route-9``       routing (FAIL)      +0.603     0.000     +0.094    0         9      268,825
+``lp-top-route-10``      routing (FAIL)      +0.603     0.000     +0.094    0         9      268,825
+``lp-top-route-11``      routing, ECO        +0.287     0.000     +0.093    0         0      264,077
+``lp-top-signoff-1``     sign-off (PASS)     +0.199     0.000     +0.090    0         0      264,080
+``lp-checks-2``          own checks (FAIL)   n/a        n/a       -0.022    n/a       n/a    n/a
+``lp-top-route-12``      routing, ECO        +0.287     0.000     +0.093    0         0      264,600
+``lp-top-signoff-2``     sign-off (PASS)     +0.199     0.000     +0.090    0         0      264,600
+``lp-checks-3``          own checks (FAIL)   +0.199     0.000     -0.038    n/a       n/a    n/a
+``lp-top-route-13``      routing, ECO        +0.287     0.000     +0.093    0         0      n/a
+``lp-top-signoff-3``     sign-off (PASS)     +0.200     0.000     +0.090    0         0      265,150
+``lp-checks-4``          own checks (1 FAIL) +0.199     0.000     +0.009    n/a       0      n/a
+``lp-rel-gds-1``         GDS (equal)         n/a        n/a       n/a       n/a       n/a    n/a
+``ci-13``                CI (FAIL, 751 s)    n/a        n/a       n/a       n/a       n/a    n/a
+``ci-14``                CI (PASS, 756 s)    n/a        n/a       n/a       n/a       n/a    n/a
 =======================  ==================  =========  ========  ========  ========  =====  =================
 
 The records are ``trial_synthesis_paths.rst``, ``pathgroup_place_sram_read.rst``,
@@ -279,3 +310,21 @@ rebuilt releases 1.0, 1.1 and 1.2 to GDS from a second clone of it, the
 first with each release's top in the same make as its partition, and
 ``make-default-1`` is a bare ``make`` and ``ci-12`` CI in clean clones of
 commit ``203f7a9`` (record ``release_1_3.rst``).
+
+The ``lp-`` runs are those of release 1.4 in the working tree, in
+``build/lp`` (record ``release_1_4.rst``), and the ``power-`` runs the
+sign-off's power check alone on release 1.3's layouts, one for each
+partition copy and one of the top counted with ``u_pg3``'s figure (record
+``power_breakdown.rst``). Runs ``lp-pg-signoff-2`` and ``lp-pg-signoff-3``
+were stopped, the first to run again with ``--record`` and the second for
+the scan fix, after 27 checks had passed and its power check had read
+26.91 mW. Each ``lp-top-route-`` run overwrote the last, and the figures are
+the flow's extracted slack after its ECO stage. ``lp-scan-mix-1`` to ``lp-scan-mix-3``
+are the scan shift with release 1.4's top and release 1.2's partition,
+release 1.3's top and release 1.4's partition, and release 1.3 alone. Run
+``lp-rel-gds-1`` rebuilt releases 1.0 to 1.3 to GDS in clean clones of commit
+``d5de030``.
+Runs ``ci-13`` and ``ci-14`` are ``HOME= bash .ci/run`` in clean clones of
+commits ``b20eeee`` and ``f797246``; the first failed only in the top's
+placed utilization, 45.8 % against the band of release 1.0's growth, and
+both ran beside other work (record ``release_1_4.rst``).
