@@ -784,3 +784,117 @@ Resampler unchanged            The plan held the resampler's error high while th
 Hand-off views of the top      No abstract or timing view of the top itself is handed
                                over, as in release 1.2, so the chip times it flat.
 =============================  ==========================================================
+
+12. Power recovery (release 1.4)
+================================
+
+Release 1.4 is release 1.3 built again from its own RTL for lower power
+(Channel Specification, section 15). ``make`` builds it in ``build/lp`` with
+release 1.2's stage scripts where nothing changes and its own in ``flow/lp``
+where something does, and ``make RELEASE=1.3`` and earlier still build the
+earlier releases to their hand-off GDS. The runs are recorded in Runs,
+Release 1.4 first pass, and the baseline in Runs, Power breakdown of release
+1.3. The figures of this section come from the sign-offs ``lp-pg-signoff-4``
+and ``lp-top-signoff-3`` and from the own checks ``lp-checks-4``, in the working tree.
+
+12.1 RTL freeze
+---------------
+
+RTL freeze is declared at commit ``2f96848``. The measured power reaches the
+aim at both levels, as the next table shows against release 1.3's baseline
+on the same copy.
+
+=============================  ===========  ===========  ================
+Figure                         Release 1.3  Release 1.4  Aim
+=============================  ===========  ===========  ================
+Partition, on ``u_pg3``        39.50 mW     27.00 mW     at most 35.55 mW
+Top's own logic                18.70 mW     16.02 mW
+Channel, copies at ``u_pg3``   200.68 mW    148.00 mW    at most 183.01 mW
+=============================  ===========  ===========  ================
+
+Every copy draws less than 90 % of its release 1.3 figure (23.65, 24.15,
+23.86 and 27.00 mW for ``u_pg0`` to ``u_pg3``). The saving comes from the
+delay lines' idle reads (6.7 mW of ``u_pg3``), the gated banks (2.7 mW in the
+upsampler's windows, 0.4 mW in the path registers, 1.4 mW in the resampler's
+buffer and 0.3 mW in the decoder), the clock leaves below the gates (1.2 mW
+of the partition's tree and 0.8 mW of the top's) and the multipliers, whose
+inputs now stay at zero while their path is disabled (1.0 mW).
+
+12.2 Layout
+-----------
+
+The outline follows the new cell areas. The partition's floorplan takes 288
+rows, 1,244.16 x 1,088.64 um (1,354,462 um^2 against the goal of 1,383,000),
+at 54.2 % of its rows after routing. The top's north region is sized with a
+growth of 1.252 from synthesis to routing, against release 1.2's 1.205,
+because every gate carries a tree of its own below it. The strip is 1,244.16
+x 4,966.92 um (3.99:1, 6,179,643 um^2 against 6,305,000), and the top's cells
+fill 49.5 % of its free area.
+
+Three changes to release 1.2's scripts were needed, each in a script of
+``flow/lp``:
+
+* The gates' enables take the reset, so synthesis buffers the reset
+  register's output. The scan swap then made the reset registers of both
+  levels scan flops, which reset the chains while they shift, and the scan
+  stage now makes them plain again (``scan_reset.tcl``).
+* At the top, the reset buffers' north loads and buffers pulled extra nets
+  into the TopMetal1 corridor, which then could not be routed (472 faults).
+  Placement gathers the reset's buffer tree, serves its north loads from the
+  strip, puts its buffers back beside the register, and takes every cell not
+  fenced in the bottom row as north (``place.tcl``). The corridor carries
+  the four nets of release 1.2 and the clear net.
+* Lane registers that global placement leaves outside their band are moved
+  into it, and the ECO stage puts a delay cell on each link register's data
+  pin (``place.tcl``, ``eco.tcl``).
+
+The tree stage lists every gate's output net with the roots, so each gate is
+a sink of its region's tree with a tree of its own below it
+(``flow/lp/cts.tcl``). The partition's gates are built by the partition's
+tree stage as they were in release 1.2. The partition's skew is 144.8 ps
+against the sign-off's 150 ps, the nearest figure to its limit, because its
+gated leaves end later than the free ones.
+
+12.3 Checks and verification
+----------------------------
+
+The locked bench and cases pass on the RTL and on the synthesized and final
+netlists of both levels, with coverage of 100 % of lines and branches at
+both. The partition's mutant draws catch 30 of 30 and 20 of 20, and the
+top's 30 of 30 and 19 of 20. The top's survivor, mutant 101, holds
+``restart`` at 0 in the clear of ``window_loaded`` of one path of
+``u_pg3``'s upsampler, which only delays the window's reload after the path
+is enabled again within the 150-cycle start-up, and no case shows it. The
+gate properties run on the RTL by ``make properties``, and ``make
+properties-bad`` sees each fail with its gate forced open. The sign-off's
+mutant runs bind no property, because they flatten the mutated level.
+
+The scan shift passes through the four chains (3,037, 3,037, 3,037 and
+3,019 flops, with every gate open through its test enable), the four-state
+reset simulation passes, and the floorplan checks pass at the partition and
+at the top but for one lane register 4 um outside its band. Flat timing of
+both levels meets setup and hold in both modes at both corners: setup
++0.199 ns in ``func`` and +6.548 ns in ``shift`` at the slow corner, and hold
++0.009 ns in both modes at the fast corner, from ``scan_in[0]`` to the scan
+data pin of the status register. The DAC macro's data pins have +3.115 ns of
+setup and +0.172 ns of hold, and the partition clock pins lie within 0.026
+ns of each other. The first flat runs missed hold on the link registers and
+on the bottom row's scan enable pins, because the channel's mean clock
+arrival, from which flat timing counts the input budgets, moved into the
+partitions' gated leaves, 0.14 ns ahead of the bottom row at the fast
+corner. The ECO stage puts a delay cell on each of those pins. The DAC
+check passes (at most 7.20 mA in a strap and 2.49 mA in a cut, 9.79 and
+11.29 mV at the macro's supply pins), and the strict antenna check finds
+no marker at either level.
+
+12.4 Open items
+---------------
+
+* One broadcast register stands 4 um outside the 200 um band of the top's
+  floorplan check (``signoff/pending``, run ``lp-top-route-11``).
+* No ``make signoff`` of release 1.4 has been run from a clean checkout, and
+  no hand-off has been built.
+* The power goals are not yet in the limits, which take them from the
+  baseline of section 12.1.
+* The partition's clock skew is within 5.2 ps of the sign-off's limit.
+* The top's control mutant 101 survives, undecided by the sign-off's proof.

@@ -546,7 +546,8 @@ example ``make RELEASE=1.1 handoff``.
 ===================  ======================  ================  ==========================================
 Release              Command                 Results           Sign-off levels
 ===================  ======================  ================  ==========================================
-1.3, status clear    ``make``                see below         ``pathgroup_north``, ``londrina_north_eco``
+1.4, low power       ``make``                ``build/lp``      ``pathgroup_lp``, ``londrina_lp``
+1.3, status clear    ``make RELEASE=1.3``    see below         ``pathgroup_north``, ``londrina_north_eco``
 1.2, north           ``make RELEASE=1.2``    ``build/north``   ``pathgroup_north``, ``londrina_north``
 1.1, dual path       ``make RELEASE=1.1``    ``build/dual``    ``pathgroup_dual``, ``londrina_dual``
 1.0, one path        ``make RELEASE=1.0``    ``build``         ``pathgroup``, ``londrina``
@@ -922,3 +923,47 @@ SDC                         The constraint files are release 1.2's. The
 The hand-off has no abstract or timing view of the top itself, as in
 release 1.2, so the chip level times the channel flat from its netlists and
 extraction, as section 7.2 does for the hops.
+
+11. Low-power release (1.4)
+===========================
+
+Release 1.4 is release 1.3 built again from its own RTL with clock gates on
+the register banks that load in few cycles and with the delay lines' reads
+idle while their path is disabled (Channel Specification, section 15). It is
+the default build, in ``build/lp``, with the sign-off levels
+``pathgroup_lp`` and ``londrina_lp``, and ``make RELEASE=1.3`` builds
+release 1.3 as before. Sections 9 and 10 hold for release 1.4 but for this
+section.
+
+11.1 Pins and function
+----------------------
+
+The ports of both levels, their edges, order and pins, the lanes and their
+budgets are release 1.3's. Every output is release 1.3's in every cycle. The
+one difference on a lane is that the broadcast lane's configuration fields
+keep the last write's values between writes, where release 1.3 loaded them
+with a ``CLEAR``'s bytes (Interface Specification, section 14). A partition
+reads them only with ``cfg_valid``, so nothing at the chip level changes.
+
+11.2 Power
+----------
+
+On the locked workload at 137.5 MHz and the typical corner, the channel
+draws 148.00 mW with each partition copy counted at ``u_pg3``'s 27.00 mW
+and the DAC macro at 24.0 mW, against release 1.3's 200.68 mW counted the
+same way. The copies themselves draw 23.65 to 27.00 mW, depending on how
+long the workload enables their paths. A path that the firmware leaves
+disabled now costs little beyond its delay line's writes, so the channel's
+power grows with the time for which paths are enabled. The workload enables
+each path for only part of the run, and a channel with all eight paths
+enabled throughout, which draws more than the workload's figure, was not
+measured. The chip's power budget should therefore keep release 1.3's figure
+for that case. The IR analysis of section 9.5 stands.
+
+11.3 Views
+----------
+
+The partition's layout and its clock insertion change, so its abstract,
+timing views, netlists and extraction are all new, and the top balances the
+four partition clock pins against the new views. No hand-off of release 1.4
+has been built yet, so the views of section 9.6 are release 1.3's.
