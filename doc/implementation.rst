@@ -815,8 +815,9 @@ Channel, copies at ``u_pg3``   200.68 mW    148.00 mW    at most 183.01 mW
 Every copy draws less than 90 % of its release 1.3 figure (23.65, 24.15,
 23.86 and 27.00 mW for ``u_pg0`` to ``u_pg3``). The saving comes from the
 delay lines' idle reads (6.7 mW of ``u_pg3``), the gated banks (2.7 mW in the
-upsampler's windows, 0.4 mW in the path registers, 1.4 mW in the resampler's
-buffer and 0.3 mW in the decoder), the clock leaves below the gates (1.2 mW
+upsampler, most of it in the trajectory windows, 0.4 mW in the path
+registers, 1.4 mW in the resampler, most of it in the elastic buffer, and
+0.3 mW in the decoder), the clock leaves below the gates (1.2 mW
 of the partition's tree and 0.8 mW of the top's) and the multipliers, whose
 inputs now stay at zero while their path is disabled (1.0 mW).
 
@@ -864,7 +865,10 @@ both. The partition's mutant draws catch 30 of 30 and 20 of 20, and the
 top's 30 of 30 and 19 of 20. The top's survivor, mutant 101, holds
 ``restart`` at 0 in the clear of ``window_loaded`` of one path of
 ``u_pg3``'s upsampler, which only delays the window's reload after the path
-is enabled again within the 150-cycle start-up, and no case shows it. The
+is enabled again, by at most 31 cycles of the 150-cycle start-up. A write
+that could show it falls in the 40 cycles after an enabling write in which
+the Interface Specification, section 8, leaves the order free, and a case
+written for it passed on the mutant (Runs, Release 1.4 first pass). The
 gate properties run on the RTL by ``make properties``, and ``make
 properties-bad`` sees each fail with its gate forced open. The sign-off's
 mutant runs bind no property, because they flatten the mutated level.

@@ -215,11 +215,22 @@ shift passes through chains of 3,037, 3,037, 3,037 and 3,019 flops, and the
 four-state reset simulation passes.
 
 The top's one control survivor, mutant 101, holds ``restart`` at 0 in the
-clear of ``window_loaded`` in ``u_pg3``'s upsampler. It only delays the
-window's reload after a path is enabled again, which the 150-cycle start-up
-absorbs, so no output of the locked cases shows it, and the sign-off's proof
-did not decide it. The gate properties cannot reach it, because the
-sign-off's mutant runs flatten the level (section 15.11).
+clear of ``window_loaded`` in ``u_pg3``'s upsampler, so a path enabled again
+reloads its eight trajectory samples by refills in its own slots instead of
+by the initial load. A case written for it (``reload_under_writes``, path 7
+disabled and enabled 16 times, once at each slot phase, each time followed
+by trajectory writes to path 6 every six cycles) passed on the mutant and on
+the RTL, and was not kept. Replaying the grant rules for every enable phase
+and write pattern puts the mutant's last reload read at most 31 cycles after
+the enabling write, against 9 to 20 for the design, and its first points
+decided by 84 cycles, while the first update reads its window no earlier
+than 150 cycles after the write. A write to the reloading samples in that
+gap would show the difference, but the Interface Specification, section 8,
+leaves the order of a write to those samples free from the enabling write
+to 40 cycles after it, and the model refuses a case that has one. The mutant is therefore taken as
+equivalent under every input that the specification defines. That is an
+argument from the grant rules, not a proof, and the sign-off's own proof did
+not decide it.
 
 Releases 1.0 to 1.3
 -------------------
