@@ -224,6 +224,7 @@ run                      stage reached       WNS        TNS       hold      over
 ``lp-rel-gds-1``         GDS (equal)         n/a        n/a       n/a       n/a       n/a    n/a
 ``ci-13``                CI (FAIL, 751 s)    n/a        n/a       n/a       n/a       n/a    n/a
 ``ci-14``                CI (PASS, 756 s)    n/a        n/a       n/a       n/a       n/a    n/a
+``ci-15``                CI (PASS, 784 s)    n/a        n/a       n/a       n/a       n/a    n/a
 =======================  ==================  =========  ========  ========  ========  =====  =================
 
 The records are ``trial_synthesis_paths.rst``, ``pathgroup_place_sram_read.rst``,
@@ -324,7 +325,8 @@ are the scan shift with release 1.4's top and release 1.2's partition,
 release 1.3's top and release 1.4's partition, and release 1.3 alone. Run
 ``lp-rel-gds-1`` rebuilt releases 1.0 to 1.3 to GDS in clean clones of commit
 ``d5de030``.
-Runs ``ci-13`` and ``ci-14`` are ``HOME= bash .ci/run`` in clean clones of
-commits ``b20eeee`` and ``f797246``; the first failed only in the top's
-placed utilization, 45.8 % against the band of release 1.0's growth, and
-both ran beside other work (record ``release_1_4.rst``).
+Runs ``ci-13``, ``ci-14`` and ``ci-15`` are ``HOME= bash .ci/run`` in clean
+clones of commits ``b20eeee``, ``f797246`` and ``ec2417b``. The first failed
+only in the top's placed utilization, 45.8 % against the band of release
+1.0's growth, the first two ran beside other work, and ``ci-15`` ran alone
+(record ``release_1_4.rst``).

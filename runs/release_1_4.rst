@@ -264,8 +264,8 @@ placement to routing. Release 1.4's gate trees come with the clock tree
 stage, so its top grows from 245,880 um^2 placed to 265,151 um^2 routed, and
 the check now takes a placed target of 46.4 % for it. CI then passed in a
 clean clone of commit ``f797246`` in 756 s (run ``ci-14``), beside the strict
-antenna check of ``lp-checks-4`` on eight threads, so the time alone is not
-measured.
+antenna check of ``lp-checks-4`` on eight threads, and alone in a clean clone
+of commit ``ec2417b`` in 784 s (run ``ci-15``).
 
 Not checked
 -----------
