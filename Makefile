@@ -153,6 +153,10 @@ TOP_ROUTED   := 11_clear
 endif
 SOURCE_ROOT  ?= .
 
+# Releases 1.3 and 1.4 run their bench from a patched copy in the build
+# folder, so every target that runs the bench makes the copy first.
+BENCH_SOURCE := $(if $(filter 1,$(ECO_CLEAR)),eco-source) $(if $(filter 1,$(LOW_POWER)),lp-source)
+
 # ---- kit views ---------------------------------------------------------------
 export PLATFORM_DIR    := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR               := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -321,11 +325,11 @@ all: gds-pathgroup views-pathgroup
 # partition's equivalence proof and the early constraint checks.
 SIGNOFF_CORES ?= 8
 
-test-model: $(if $(filter 1,$(ECO_CLEAR)),eco-source) $(if $(filter 1,$(LOW_POWER)),lp-source)
+test-model: $(BENCH_SOURCE)
 	cd $(SOURCE_ROOT) && LONDRINA_PATHS=$(PATHS) LONDRINA_BUILD=$(if $(filter north,$(FLOORPLAN)),north) \
 	    python3 -m pytest -q -p no:cacheprovider tests/model
 
-signoff-function: $(if $(filter 1,$(ECO_CLEAR)),eco-source) $(if $(filter 1,$(LOW_POWER)),lp-source)
+signoff-function: $(BENCH_SOURCE)
 	signoff run signoff/$(TOP_LEVEL).toml --only lock,design,bench,coverage,mutants \
 	    -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function
 

@@ -23,11 +23,11 @@ $(POWER_DIR)/$(TOP_LEVEL)_%.toml: signoff/$(TOP_LEVEL).toml FORCE
 	python3 scripts/power_config.py --config $< --name $(TOP_LEVEL)_$* \
 	    --block-report pathgroup=$(BUILD)/signoff/power_$*/report.json --out $@
 
-power-copy-%: $(POWER_DIR)/$(PG_LEVEL)_%.toml
+power-copy-%: $(POWER_DIR)/$(PG_LEVEL)_%.toml $(BENCH_SOURCE)
 	signoff run $< --only power -j $(POWER_CORES) --out $(BUILD)/signoff/power_$*
 
 # The top counted with one copy's figure for all four.
-power-top: $(POWER_DIR)/$(TOP_LEVEL)_$(POWER_TOP_PG).toml
+power-top: $(POWER_DIR)/$(TOP_LEVEL)_$(POWER_TOP_PG).toml $(BENCH_SOURCE)
 	signoff run $< --only power -j $(POWER_CORES) --out $(BUILD)/signoff/power_top_$(POWER_TOP_PG)
 
 power-copies: $(POWER_COPIES:%=power-copy-%)

@@ -172,7 +172,7 @@ $(TOP)/routed.png: $(TOP)/final.def $(TOP)/$(TOP_ROUTED).odb $(call top_script,p
 	$(call top_stage,routed_picture,DEF_FILE=$< IMAGE_FILE=$@ SHOW_WIRES=1 QT_QPA_PLATFORM=offscreen \
 	    openroad -gui -exit $(call top_script,picture.tcl))
 
-signoff-londrina: $(TOP)/final.gds $(TOP)/final.def $(TOP)/synth.v
+signoff-londrina: $(TOP)/final.gds $(TOP)/final.def $(TOP)/synth.v $(BENCH_SOURCE)
 	signoff run signoff/$(TOP_LEVEL).toml -j 8 --out $(BUILD)/signoff/londrina
 
 cts-londrina:       $(TOP)/7_cts.odb

@@ -1,8 +1,8 @@
 # ---------------------------------------------------------------------------
 # properties.mk   Clock gate properties on the RTL, forced-open gates
 # ---------------------------------------------------------------------------
-# Runs from the Makefile or alone with make -f, once make lp-source has
-# written the bench sources.
+# Runs from the Makefile, which writes the bench sources first, or alone
+# with make -f once make lp-source has written them.
 
 BUILD          ?= build/lp
 SIM_RUN        ?= tools/simulate.sh
@@ -24,7 +24,7 @@ PROPERTY_SRAMS  := RM_IHPSG13_1P_core_behavioral_bm_bist RM_IHPSG13_2P_core_beha
 PROPERTY_MODELS := $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v \
                    $(foreach sram,$(PROPERTY_SRAMS),$(SRAM_MODELS)/$(sram).v)
 
-properties-files:
+properties-files: $(BENCH_SOURCE)
 	@test -d $(PROPERTY_CASES) || { echo "missing $(PROPERTY_CASES), run make lp-source"; exit 1; }
 	@mkdir -p $(PROPERTY_WORK)
 	python3 -c 'import glob, json, sys; \

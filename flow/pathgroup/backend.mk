@@ -76,7 +76,7 @@ route-pathgroup:   $(PG)/$(PG_ROUTED).odb
 views-pathgroup:   $(PG_VIEWS)
 gds-pathgroup:     $(PG)/final.gds $(PG)/routed.png
 
-signoff-pathgroup: $(PG)/final.gds $(PG)/final.def $(PG)/synth.v $(PG_VIEWS)
+signoff-pathgroup: $(PG)/final.gds $(PG)/final.def $(PG)/synth.v $(PG_VIEWS) $(BENCH_SOURCE)
 	signoff run signoff/$(PG_LEVEL).toml -j 8 --out $(BUILD)/signoff/pathgroup
 
 .PHONY: cts-pathgroup route-pathgroup views-pathgroup gds-pathgroup signoff-pathgroup
