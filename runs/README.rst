@@ -220,11 +220,15 @@ run                      stage reached       WNS        TNS       hold      over
 ``lp-checks-3``          own checks (FAIL)   +0.199     0.000     -0.038    n/a       n/a    n/a
 ``lp-top-route-13``      routing, ECO        +0.287     0.000     +0.093    0         0      n/a
 ``lp-top-signoff-3``     sign-off (PASS)     +0.200     0.000     +0.090    0         0      265,150
-``lp-checks-4``          own checks (1 FAIL) +0.199     0.000     +0.009    n/a       0      n/a
+``lp-checks-4``          own checks, 1 FAIL  +0.199     0.000     +0.009    n/a       0      n/a
 ``lp-rel-gds-1``         GDS (equal)         n/a        n/a       n/a       n/a       n/a    n/a
 ``ci-13``                CI (FAIL, 751 s)    n/a        n/a       n/a       n/a       n/a    n/a
 ``ci-14``                CI (PASS, 756 s)    n/a        n/a       n/a       n/a       n/a    n/a
 ``ci-15``                CI (PASS, 784 s)    n/a        n/a       n/a       n/a       n/a    n/a
+``lp-pg-signoff-5``      sign-off (PASS)     +0.250     0.000     +0.106    0         0      487,168
+``lp-top-signoff-4``     sign-off (PASS)     +0.199     0.000     +0.090    0         0      265,151
+``lp-checks-5``          own checks, 1 FAIL  +0.199     0.000     +0.009    n/a       0      n/a
+``ci-16``                CI (PASS, 672 s)    n/a        n/a       n/a       n/a       n/a    n/a
 =======================  ==================  =========  ========  ========  ========  =====  =================
 
 The records are ``trial_synthesis_paths.rst``, ``pathgroup_place_sram_read.rst``,
@@ -330,3 +334,8 @@ clones of commits ``b20eeee``, ``f797246`` and ``ec2417b``. The first failed
 only in the top's placed utilization, 45.8 % against the band of release
 1.0's growth, the first two ran beside other work, and ``ci-15`` ran alone
 (record ``release_1_4.rst``).
+Runs ``lp-pg-signoff-5``, ``lp-top-signoff-4`` and ``lp-checks-5`` are
+``make signoff`` of commit ``60888a9``, release 1.4, from a clean clone, in
+4,062 s; the one failing own check is the top's floorplan check on the
+register of ``londrina_lp_lane_band`` (record ``release_1_4.rst``). Run ``ci-16``
+is ``HOME= bash .ci/run`` in a clean clone of the same commit, alone.

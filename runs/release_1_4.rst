@@ -5,7 +5,8 @@ Release 1.4 is the north channel of release 1.3 built again from its own RTL
 with clock gates on the register banks that load in few cycles and with the
 delay lines' read ports idle while their path is disabled (Channel
 Specification, section 15). Both levels were synthesized, laid out and signed
-off in ``build/lp`` of the working tree. The baseline is the run record Power
+off in ``build/lp`` of the working tree, and again by ``make signoff`` from a
+clean clone. The baseline is the run record Power
 breakdown of release 1.3, whose figures the tables below repeat.
 
 Power
@@ -190,9 +191,9 @@ Run                                  ``lp-pg-signoff-4``             ``lp-top-si
 Verdict                              SIGNOFF PASS, 29 checks         SIGNOFF PASS, 30 checks
 Setup, slow corner                   +0.250 ns                       +0.199 ns
 Hold, fast corner                    +0.106 ns                       +0.090 ns
-Clock skew                           144.8 ps (at most 150)          58.1 ps
+Clock slew, typical corner           144.8 ps (at most 150)          58.1 ps
 Cells (synthesis)                    30,134                          15,336
-Die area                             1,354,462 um^2 (goal            6,179,643 um^2 (goal
+Die area                             1,354,442 um^2 (goal            6,179,643 um^2 (goal
                                      1,383,000)                      6,305,000)
 Outline                              1,244.16 x 1,088.64 um          1,244.16 x 4,966.92 um,
                                                                      3.99:1
@@ -267,13 +268,55 @@ clean clone of commit ``f797246`` in 756 s (run ``ci-14``), beside the strict
 antenna check of ``lp-checks-4`` on eight threads, and alone in a clean clone
 of commit ``ec2417b`` in 784 s (run ``ci-15``).
 
+Sign-off from a clean checkout
+------------------------------
+
+``make signoff`` ran in a clean clone of commit ``60888a9`` in 4,062 s on 15
+cores, alone on the machine (runs ``lp-pg-signoff-5``, ``lp-top-signoff-4``
+and ``lp-checks-5``). It rebuilt both levels to GDS, and both sign-offs gave
+SIGNOFF PASS with the same figures as the working tree's runs
+``lp-pg-signoff-4``, ``lp-top-signoff-3`` and ``lp-checks-4``:
+
+===================================  ==============================  ============================
+Figure                               ``pathgroup_lp``                ``londrina_lp``
+===================================  ==============================  ============================
+Run                                  ``lp-pg-signoff-5``             ``lp-top-signoff-4``
+Verdict                              SIGNOFF PASS, 29 checks         SIGNOFF PASS, 30 checks
+Setup, slow corner                   +0.250 ns                       +0.199 ns
+Hold, fast corner                    +0.106 ns                       +0.090 ns
+Power, typical corner                27.00 mW                        148.00 mW
+Cells (synthesis)                    30,134                          15,336
+Clock slew, typical corner           144.8 ps (at most 150)          58.1 ps
+Static IR drop                       0.06 %                          0.94 %
+===================================  ==============================  ============================
+
+The lock check had no locked copy beside the clone and reported N/A; the
+working tree's ``signoff lock`` passes. Of the own checks, flat timing
+(+0.199 ns setup, +0.009 ns hold), the scan shift, the four-state reset
+simulation, the DAC macro's check, the partition's floorplan check and the
+strict antenna check of both levels (0 markers) passed, and the top's
+floorplan check failed on the one register of ``londrina_lp_lane_band``,
+which stands in ``signoff/pending``::
+
+    FAIL  81 broadcast registers along the north region's bottom edge above u_pg3's lane
+          pins (x 678 .. 1187, y 4441 .. 4641 um; placed x 674 .. 938, y 4442 .. 4578 um),
+          1 outside, such as u_resampler.u_farrow_i.y[8]$_DFF_PN0_
+
+So ``make signoff`` exits with an error on that item alone. The sign-offs'
+verdict lines are in the excerpts ``pathgroup_lp_signoff.txt`` and
+``londrina_lp_signoff.txt``. CI then passed in a clean clone of the same commit in
+672 s, alone on the machine (run ``ci-16``).
+
+The partition's worst clock slew, 144.8 ps at the typical corner, is at the
+eight ``issued_count`` registers of the upsampler's first path, which a gate
+cell of the smallest size (``sg13g2_slgcp_1``) drives without a buffer. Its
+clock skew, which the sign-off reports without a limit, is 150.4 ps.
+
 Not checked
 -----------
 
-The runs of this record were made in the working tree, not from a clean
-clone, and no ``make signoff`` of release 1.4 from a clean checkout was run.
 The copies' figures ``lp-power-u-pg0-1`` to ``lp-power-u-pg2-1`` come from the
 sign-off's power check alone, on the same layout as ``lp-pg-signoff-4``. The
 sign-off's mutant runs bind none of the gate properties, so those were run
 on the RTL by ``make properties`` and ``make properties-bad`` instead. No
-hand-off of release 1.4 was built.
+hand-off of release 1.4 was built, and no ``signoff run --release`` was made.
