@@ -794,8 +794,11 @@ release 1.2's stage scripts where nothing changes and its own in ``flow/lp``
 where something does, and ``make RELEASE=1.3`` and earlier still build the
 earlier releases to their hand-off GDS. The runs are recorded in Runs,
 Release 1.4 first pass, and the baseline in Runs, Power breakdown of release
-1.3. The figures of this section come from the sign-offs ``lp-pg-signoff-4``
-and ``lp-top-signoff-3`` and from the own checks ``lp-checks-4``, in the working tree.
+1.3. The figures of this section come from ``make signoff`` of commit
+``60888a9`` in a clean clone, the sign-offs ``lp-pg-signoff-5`` and
+``lp-top-signoff-4`` and the own checks ``lp-checks-5``, whose figures equal
+those of the working tree's runs ``lp-pg-signoff-4``, ``lp-top-signoff-3``
+and ``lp-checks-4``.
 
 12.1 RTL freeze
 ---------------
@@ -825,12 +828,12 @@ inputs now stay at zero while their path is disabled (1.0 mW).
 -----------
 
 The outline follows the new cell areas. The partition's floorplan takes 288
-rows, 1,244.16 x 1,088.64 um (1,354,462 um^2 against the goal of 1,383,000),
+rows, 1,244.16 x 1,088.64 um (1,354,442 um^2 against the goal of 1,383,000),
 at 54.2 % of its rows after routing. The top's north region is sized with a
 growth of 1.252 from synthesis to routing, against release 1.2's 1.205,
 because every gate carries a tree of its own below it. The strip is 1,244.16
 x 4,966.92 um (3.99:1, 6,179,643 um^2 against 6,305,000), and the top's cells
-fill 49.5 % of its free area.
+fill 49.7 % of its free area.
 
 Three changes to release 1.2's scripts were needed, each in a script of
 ``flow/lp``:
@@ -852,9 +855,12 @@ Three changes to release 1.2's scripts were needed, each in a script of
 The tree stage lists every gate's output net with the roots, so each gate is
 a sink of its region's tree with a tree of its own below it
 (``flow/lp/cts.tcl``). The partition's gates are built by the partition's
-tree stage as they were in release 1.2. The partition's skew is 144.8 ps
-against the sign-off's 150 ps, the nearest figure to its limit, because its
-gated leaves end later than the free ones.
+tree stage as they were in release 1.2. The partition's worst clock slew at
+the typical corner is 144.8 ps against the sign-off's 150 ps, the nearest
+figure to its limit, at the eight ``issued_count`` registers of the
+upsampler's first path, which a gate cell of the smallest size drives without
+a buffer. The partition's clock skew is 150.4 ps, which the sign-off reports
+without a limit.
 
 12.3 Checks and verification
 ----------------------------
@@ -896,9 +902,10 @@ no marker at either level.
 
 * One broadcast register stands 4 um outside the 200 um band of the top's
   floorplan check (``signoff/pending``, run ``lp-top-route-11``).
-* No ``make signoff`` of release 1.4 has been run from a clean checkout, and
-  no hand-off has been built.
+* ``make signoff`` from a clean checkout gives SIGNOFF PASS at both levels
+  and exits with an error on that floorplan check alone. No hand-off has
+  been built.
 * The power goals are not yet in the limits, which take them from the
   baseline of section 12.1.
-* The partition's clock skew is within 5.2 ps of the sign-off's limit.
+* The partition's worst clock slew is within 5.2 ps of the sign-off's limit.
 * The top's control mutant 101 survives, undecided by the sign-off's proof.
